@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 
-.PHONY: test bench xcheck early signoff-bench $(addprefix signoff-bench-,$(LEVELS)) ci-synth-top
+.PHONY: test bench xcheck early signoff-bench $(addprefix signoff-bench-,$(LEVELS)) ci-synth-top \
+  signoff $(addprefix signoff-,$(LEVELS)) coverage
 
 # The landing test: design lists, locked limits, designs, bench and mutants at every
 # level, the four-state check, the slice through global placement with its floorplan
@@ -48,3 +49,21 @@ early: ci-place synth-dru_frontend ci-synth-top
 # The README's picture, a reduced copy of the top's placement picture
 runs/img/dru_top_place_small.png: runs/img/dru_top_place.png
 	convert $< -resize 800x $@
+
+# Whole sign-off of each level from its routed layout, recorded in runs/signoff.csv. The
+# top needs both partitions' layouts and views first.
+SIGNOFF_RECORD ?= --record
+signoff-dru_slice: final-dru_slice
+	$(SIGNOFF) run signoff/dru_slice.toml $(SIGNOFF_RECORD)
+
+signoff-dru_frontend: final-dru_frontend
+	$(SIGNOFF) run signoff/dru_frontend.toml $(SIGNOFF_RECORD)
+
+signoff-dru_top: final-dru_top
+	$(SIGNOFF) run signoff/dru_top.toml $(SIGNOFF_RECORD)
+
+signoff: $(addprefix signoff-,$(LEVELS))
+
+# line and branch coverage of the RTL at every level
+coverage:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only coverage --out build/coverage/$(level) &&) true

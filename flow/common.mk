@@ -36,7 +36,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# placement
+# placement: scan chains are stitched after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
@@ -47,10 +48,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 # Transitions are repaired to 120 ps, under the SDC's 160 ps limit.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
-# 10 ps, and the 6 ps by which a block's hold reads worse in the top's flat timing
-export HOLD_SLACK_MARGIN = 16
+# With the SDC's 5 ps this repairs to the B0 figure of 10 ps, plus the 6 ps by which a
+# block's hold reads worse in the top's flat timing
+export HOLD_SLACK_MARGIN = 11
 export SETUP_SLACK_MARGIN = 0
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# clock tree: the SRAMs on a branch of their own; timing repair waits for the port budgets
+# that the built tree gives, and runs ahead of global routing (grt_pre.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+# ORFS unsets SDC_FILE after the floorplan, so the hooks read the SDC under this name.
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+
+# finishing: the fakeram macros have no layout, so their GDS cells stay empty
+export GDS_ALLOW_EMPTY = fakeram.*
+export SKIP_REPORT_METRICS = 1

@@ -25,11 +25,15 @@ FLOW_SYNTH_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk \
   $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(wildcard $(FLOW_ROOT)/flow/cells/*.v)
 FLOW_FLOORPLAN_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/constraints/$(1).func.sdc \
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl) $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/keepout.tcl
-FLOW_PLACE_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk
+FLOW_PLACE_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/flow/scan_stitch.tcl
+FLOW_CTS_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
+FLOW_GRT_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc
+FLOW_ROUTE_IN = $(FLOW_COMMON)
+FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(call FLOW_RESULTS,$(p))/6_final.gds))
 FLOW_VIEWS = $(foreach p,$(FLOW_PARTITIONS),$(addprefix $(call FLOW_RESULTS,$(p))/$(p),.lef _slow.lib _fast.lib _typ.lib) \
   $(FLOW_BUILD)/abstract/$(p).v)
 FLOW_REPORT_IN = $(FLOW_ROOT)/flow/place_report.tcl $(FLOW_ROOT)/flow/image.tcl \
-  $(FLOW_ROOT)/scripts/check_slvt.tcl $(FLOW_ROOT)/scripts/check_floorplan.tcl
+  $(FLOW_ROOT)/scripts/check_slvt.tcl $(FLOW_ROOT)/scripts/check_floorplan.tcl $(FLOW_ROOT)/scripts/check_chains.tcl
 
 # A stage reruns when the content of one of its inputs changes, or when the stage before it
 # reran. Each keeps a digest of its inputs in build/flow/stamps, rewritten only when it differs.
@@ -52,6 +56,14 @@ $(FLOW_STAMPS)/$(1)/floorplan.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FLOORPLAN_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/place.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_PLACE_IN,$(1)))
+$(FLOW_STAMPS)/$(1)/cts.sha: flow-digests
+	$$(call flow_digest,$(call FLOW_CTS_IN,$(1)))
+$(FLOW_STAMPS)/$(1)/grt.sha: flow-digests
+	$$(call flow_digest,$(call FLOW_GRT_IN,$(1)))
+$(FLOW_STAMPS)/$(1)/route.sha: flow-digests
+	$$(call flow_digest,$(call FLOW_ROUTE_IN,$(1)))
+$(FLOW_STAMPS)/$(1)/final.sha: flow-digests
+	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -74,6 +86,26 @@ $(FLOW_STAMPS)/$(1)/place.done: $(FLOW_STAMPS)/$(1)/place.sha $(FLOW_STAMPS)/$(1
 	$(call ORFS,$(1)) do-place
 	touch $$@
 
+$(FLOW_STAMPS)/$(1)/cts.done: $(FLOW_STAMPS)/$(1)/cts.sha $(FLOW_STAMPS)/$(1)/place.done
+	$(call ORFS,$(1)) clean_cts
+	$(call ORFS,$(1)) do-cts
+	touch $$@
+
+$(FLOW_STAMPS)/$(1)/grt.done: $(FLOW_STAMPS)/$(1)/grt.sha $(FLOW_STAMPS)/$(1)/cts.done
+	$(call ORFS,$(1)) clean_route
+	$(call ORFS,$(1)) do-5_1_grt
+	touch $$@
+
+$(FLOW_STAMPS)/$(1)/route.done: $(FLOW_STAMPS)/$(1)/route.sha $(FLOW_STAMPS)/$(1)/grt.done
+	$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$(FLOW_STAMPS)/$(1)/final.done: $(FLOW_STAMPS)/$(1)/final.sha $(FLOW_STAMPS)/$(1)/route.done
+	$(call ORFS,$(1)) clean_finish
+	$(call ORFS,$(1)) do-finish
+	$(call ORFS,$(1)) do-gds
+	touch $$@
+
 $(FLOW_STAMPS)/$(1)/report.done: $(FLOW_STAMPS)/$(1)/report.sha $(FLOW_STAMPS)/$(1)/place.done
 	FLOW_OUT=$(FLOW_BUILD)/place/$(1) $(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/place_report.tcl
 	mkdir -p $(FLOW_ROOT)/runs/img
@@ -82,10 +114,16 @@ $(FLOW_STAMPS)/$(1)/report.done: $(FLOW_STAMPS)/$(1)/report.sha $(FLOW_STAMPS)/$
 	CHECK_ODB=$(call FLOW_RESULTS,$(1))/3_place.odb $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/check_slvt.tcl
 	CHECK_ROOT=$(FLOW_ROOT) CHECK_ODB=$(call FLOW_RESULTS,$(1))/3_place.odb \
 	  $(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl
+	CHECK_ODB=$(call FLOW_RESULTS,$(1))/3_place.odb CHECK_CHAINS=$(call FLOW_RESULTS,$(1))/scan_chains.txt \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_chains.tcl
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 synth-$(1): $(FLOW_STAMPS)/$(1)/synth.done
+cts-$(1): $(FLOW_STAMPS)/$(1)/cts.done
+grt-$(1): $(FLOW_STAMPS)/$(1)/grt.done
+route-$(1): $(FLOW_STAMPS)/$(1)/route.done
+final-$(1): $(FLOW_STAMPS)/$(1)/final.done
 floorplan-$(1): $(FLOW_STAMPS)/$(1)/floorplan.done
 place-$(1): $(FLOW_STAMPS)/$(1)/place.done
 report-$(1): $(FLOW_STAMPS)/$(1)/report.done
@@ -97,7 +135,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_LEVEL_RULES,$(level))))
 # wants among them, gets a session of its own, because with several loaded the fast view
 # takes the slow clock-to-output.
 define FLOW_ABSTRACT_RULES
-$(FLOW_STAMPS)/$(1)/abstract.done: $(FLOW_STAMPS)/$(1)/place.done $(FLOW_ROOT)/flow/abstract.tcl
+$(FLOW_STAMPS)/$(1)/abstract.done: $(FLOW_STAMPS)/$(1)/final.done $(FLOW_ROOT)/flow/abstract.tcl
 	mkdir -p $(FLOW_BUILD)/abstract
 	grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$(1).func.sdc > $(FLOW_BUILD)/abstract/$(1).sdc
 	ABSTRACT_SDC=$(FLOW_BUILD)/abstract/$(1).sdc $(call ORFS,$(1)) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl
@@ -117,6 +155,8 @@ ci-place: $(FLOW_STAMPS)/dru_slice/floorplan.done
 	$(call ORFS,dru_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	FLOW_ODB=$(call FLOW_RESULTS,dru_slice)/3_3_place_gp.odb FLOW_SDC=$(FLOW_ROOT)/constraints/dru_slice.func.sdc \
 	  $(call ORFS,dru_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_checks.tcl
+	CHECK_ODB=$(call FLOW_RESULTS,dru_slice)/3_3_place_gp.odb CHECK_CHAINS=$(call FLOW_RESULTS,dru_slice)/scan_chains.txt \
+	  $(call ORFS,dru_slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_chains.tcl
 
 # the floorplan and SLVT checks, each shown failing on a spoiled copy of the placed slice
 check-cases: $(FLOW_STAMPS)/dru_slice/place.done

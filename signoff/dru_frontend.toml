@@ -28,3 +28,22 @@ sdc = ["constraints/dru_frontend.shift.sdc"]
 [[mutants.keep]]
 module = "dru_clock_gate"
 reason = "latch-based clock gate whose behaviour depends on the order of the latch and the clock edge"
+
+# Scan is inserted by the flow: flops are swapped at the floorplan and stitched after the
+# first global placement, so the netlist has SI and SE pins that the RTL lacks.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# ring and core handshake (doc/interface.rst, register transfers)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_regs.acknowledge", "u_ring_regs.core_config_valid", "u_ring_regs.request"]
+reason = "request and acknowledge of the four-phase transfer handshake, three stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.snapshot", "u_ring_regs.transfer_clear", "u_ring_regs.transfer_config"]
+reason = "held in the source domain from the request until the acknowledge, and taken only while the synchronized request or acknowledge says so"

@@ -2,7 +2,7 @@
 set_io_pin_constraint -region left:* -pin_names {
   query_data[*] query_valid query_last query_ready query_fill_count[*] cfg_valid
 }
-set_io_pin_constraint -region right:94-139 -pin_names {coef_valid[*] coef_data[*] coef_credit[*]}
+set_io_pin_constraint -region right:84-126 -pin_names {coef_valid[*] coef_data[*] coef_credit[*]}
 set_io_pin_constraint -region top:* -pin_names {
   clk ring_clk core_reset ring_reset core_reset_ring ring_reset_core
   scan_en scan_in[*] scan_out[*]

@@ -1,7 +1,7 @@
 # dru_slice: floorplan and placement settings
 # floorplan
-export DIE_AREA = 0 0 172.0 110.3
-export CORE_AREA = 1.08 1.08 170.92 109.22
+export DIE_AREA = 0 0 191.9 99.0
+export CORE_AREA = 1.08 1.08 190.82 97.92
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dru_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 2.25
 export MACRO_ROWS_HALO_Y = 1.08

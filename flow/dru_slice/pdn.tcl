@@ -1,4 +1,5 @@
-# Slice power grid: M1 and M2 rails, M5 straps over the macro columns and none in a pin channel
+# Slice power grid: M1 and M2 rails, M5 straps over the macro columns and the logic beyond the
+# macro row's ends, and none in a pin channel
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -17,6 +18,26 @@ foreach inst [$block getInsts] {
     set offset [ord::dbu_to_microns [expr {[[$inst getBBox] xMin] - $core_x}]]
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 2.0 \
       -offset [expr {$offset + 0.66}] -number_of_straps 4
+  }
+}
+
+# The logic beyond either end of the macro row gets straps at the front end's 2.7 um pitch.
+set core [$block getCoreArea]
+set row_left [$core xMax]
+set row_right [$core xMin]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "fakeram7_256x32" } {
+    set row_left [expr {min($row_left, [[$inst getBBox] xMin])}]
+    set row_right [expr {max($row_right, [[$inst getBBox] xMax])}]
+  }
+}
+foreach span [list [list [$core xMin] $row_left] [list $row_right [$core xMax]]] {
+  lassign $span left right
+  set width [ord::dbu_to_microns [expr {$right - $left}]]
+  set count [expr {int(($width - 1.2 - 0.336) / 2.7) + 1}]
+  if { $count > 0 } {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 2.7 \
+      -offset [expr {[ord::dbu_to_microns [expr {$left - $core_x}]] + 0.6}] -number_of_straps $count
   }
 }
 add_pdn_connect -grid core -layers {M1 M2}

@@ -19,4 +19,11 @@ PARTITION_RTL = $(filter $(PROJECT_ROOT)/rtl/dru_slice% $(PROJECT_ROOT)/rtl/dru_
 export VERILOG_FILES = $(filter-out $(PARTITION_RTL),$(RTL_FILES)) $(CELL_FILES) \
   $(foreach p,dru_frontend dru_slice,$(WORK_HOME)/abstract/$(p).v)
 
+# The top's own clk flops go ahead of the front end's clk chain, its ring_clk flops ahead
+# of the ring chain, which runs on through the front end and the four slices.
+export SCAN_CHAINS = 0 scan_in[0] u_frontend/scan_in[0] 1 scan_in[5] u_frontend/scan_in[1]
+
+# the partitions' layouts
+export ADDITIONAL_GDS = $(foreach p,dru_frontend dru_slice,$(PARTITION_RESULTS)/$(p)/base/6_final.gds)
+
 include $(LEVEL_DIR)floorplan.mk

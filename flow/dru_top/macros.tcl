@@ -1,8 +1,8 @@
 # Top blocks: the front-end strip, then the slices in two columns about the spine
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set west_channel 6.0
-set column_channel 6.0
+set west_channel 7.0
+set column_channel 7.0
 set spine 12.0
 
 proc block_size { name } {

@@ -9,8 +9,8 @@ set_io_pin_constraint -region right:* -pin_names {
 
 # The blocks leave no M5 above them, so the north pins stand over the channels either side
 # of the front end.
-set_io_pin_constraint -region top:1.5-6.5 -pin_names {clk ring_clk rst_n ring_rst_n scan_en}
-set_io_pin_constraint -region top:51.5-56.5 -pin_names {
+set_io_pin_constraint -region top:1.5-7.5 -pin_names {clk ring_clk rst_n ring_rst_n scan_en}
+set_io_pin_constraint -region top:57-63 -pin_names {
   scan_in[*] scan_out[*]
   ring_in_data[*] ring_in_valid ring_in_last ring_in_ready
   ring_out_data[*] ring_out_valid ring_out_last ring_out_ready

@@ -1,0 +1,143 @@
+# Scan chains stitched by location after the first global placement.
+#
+# scan_swap.tcl left every scan flop with SI on its own QN and wrote scan_flops.txt, one
+# line "chain flop" per flop (chain 0 for clk, 1 for ring_clk, -1 for neither). SCAN_CHAINS
+# gives, for each chain, the net that feeds it and the pin that it ends on:
+#   chain head tail ...   head: an input port; tail: an output port, or INSTANCE/PIN
+# Each chain runs through its flops column by column, west to east, up one column and down
+# the next. A synchronizer's stages stay together in stage order, so that a first stage
+# always feeds its own second stage and never ends a chain. The chain order is written to
+# scan_chains.txt, one line "chain position flop" per flop, head first.
+
+proc scan_location { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops in chain order: synchronizer groups count as one unit, at their first stage.
+proc scan_order { insts column } {
+  set units [dict create]
+  foreach inst $insts {
+    set name [$inst getName]
+    if { [regexp {^(.*_sync)\\?\.stage\\?\[(\d+)\\?\]} $name -> group stage] } {
+      dict lappend units $group [list $stage $inst]
+    } else {
+      dict set units $name [list [list 0 $inst]]
+    }
+  }
+  set placed {}
+  dict for {key members} $units {
+    set members [lsort -integer -index 0 $members]
+    lassign [scan_location [lindex $members 0 1]] x y
+    set band [expr {$x / $column}]
+    set key_y [expr {$band % 2 == 0 ? $y : -$y}]
+    lappend placed [list $band $key_y $members]
+  }
+  set order {}
+  foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+    foreach member [lindex $unit 2] {
+      lappend order [lindex $member 1]
+    }
+  }
+  return $order
+}
+
+# the net that drives an end of a chain: an output port's net loses its tie cell first
+proc scan_tail_connect { block tail net } {
+  set parts [split $tail /]
+  if { [llength $parts] == 2 } {
+    set inst [$block findInst [lindex $parts 0]]
+    if { $inst == "NULL" } {
+      utl::error FLW 722 "No instance [lindex $parts 0] for a chain's tail."
+    }
+    set iterm [$inst findITerm [lindex $parts 1]]
+    if { $iterm == "NULL" } {
+      utl::error FLW 723 "No pin $tail for a chain's tail."
+    }
+    $iterm disconnect
+    $iterm connect $net
+    return
+  }
+  set bterm [$block findBTerm $tail]
+  if { $bterm == "NULL" } {
+    utl::error FLW 724 "No port $tail for a chain's tail."
+  }
+  # Synthesis drives the tied-off port through a buffer from a shared tie cell: that buffer
+  # now takes the chain, and a tie cell left without loads goes. A port tied directly
+  # gets a buffer in place of its tie cell.
+  set out_net [$bterm getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver != "" && [string match TIE* [[$driver getMaster] getName]] } {
+    odb::dbInst_destroy $driver
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+      scan_out_buffer_[regsub -all {\W} $tail _]]
+    [$driver findITerm Y] connect $out_net
+  }
+  if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    utl::error FLW 725 "$tail is not driven by a buffer."
+  }
+  set input [$driver findITerm A]
+  set tie_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  if { $tie_net != "NULL" && [llength [$tie_net getITerms]] == 1 } {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if { [string match TIE* [[$tie getMaster] getName]] } {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+proc scan_stitch { } {
+  set block [ord::get_db_block]
+  set flops [dict create]
+  set list_file [open $::env(RESULTS_DIR)/scan_flops.txt]
+  foreach line [split [read $list_file] "\n"] {
+    # names keep their escapes, so the line is not read as a list
+    if { ![regexp {^(-?\d+) (\S+)$} $line -> chain name] } {
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 720 "Scan flop $name is gone."
+    }
+    dict lappend flops $chain $inst
+  }
+  close $list_file
+  if { [dict exists $flops -1] } {
+    utl::error FLW 721 "[llength [dict get $flops -1]] scan flops belong to no chain."
+  }
+
+  set column [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+  set out [open $::env(RESULTS_DIR)/scan_chains.txt w]
+  foreach {chain head tail} $::env(SCAN_CHAINS) {
+    if { ![dict exists $flops $chain] } {
+      utl::error FLW 726 "Chain $chain has no flops."
+    }
+    set head_bterm [$block findBTerm $head]
+    if { $head_bterm == "NULL" } {
+      utl::error FLW 727 "No port $head for the head of chain $chain."
+    }
+    set previous [$head_bterm getNet]
+    set position 0
+    foreach inst [scan_order [dict get $flops $chain] $column] {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      puts $out "$chain $position [$inst getName]"
+      incr position
+    }
+    scan_tail_connect $block $tail $previous
+    utl::info FLW 728 "Chain $chain: $position flops from $head to $tail."
+  }
+  close $out
+}
+
+scan_stitch
