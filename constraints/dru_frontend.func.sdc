@@ -2,7 +2,7 @@
 
 set clk_period 909
 set ring_period 10000
-set boundary_share 0.8
+set boundary_share 0.7
 
 # clk
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -30,7 +30,7 @@ set_timing_derate -late -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 
-# core ports, 20% of the period on our side of each boundary path
+# core ports, 30% of the period on our side of each boundary path
 set core_inputs [get_ports {core_reset ring_reset_core scan_en scan_in[0]
   query_data[*] query_valid query_last query_fill_count[*] coef_credit[*]}]
 set core_outputs [get_ports {scan_out[0] query_ready cfg_valid coef_valid[*] coef_data[*]}]

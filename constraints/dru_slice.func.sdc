@@ -2,7 +2,7 @@
 
 set clk_period 909
 set ring_period 10000
-set boundary_share 0.8
+set boundary_share 0.7
 
 # clk
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -34,7 +34,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 source /opt/signoff/sdc.tcl
 
-# core ports, 20% of the period on our side of each boundary path
+# core ports, 30% of the period on our side of each boundary path
 set core_inputs [get_ports {core_reset ring_reset_core scan_en scan_in[0] slice_id[*]
   coef_valid coef_data[*] fill_valid fill_data[*] fill_user[*] result_ready}]
 set core_outputs [get_ports {scan_out[0] coef_credit fill_ready
@@ -64,6 +64,9 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound from the ring side into the core.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
+# slice_id is tied at each slice instance in the top and never changes, so its copy in
+# the ring domain (node_id) is bounded by the ring period rather than the core's.
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports {slice_id[*]}] -to [get_clocks ring_clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Nor from the ring side into the core.

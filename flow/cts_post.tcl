@@ -1,25 +1,28 @@
 # After the clock tree: the SRAM branch
 #
 # The SRAMs' clock comes from the clk port ahead of the tree's root, through one BUFx12f
-# for each corner parity (four macros each, macro m = 4*level + parity), placed 3 um below
-# the middle of its four macros. The SRAMs then clock well ahead of the registers, which
-# the specification asks for (at least 55 ps at FF). The timer does not follow nets that
-# odb makes in this session, so the branch is judged after the database is read again.
+# for each pair of macros that share a pin channel (macro m = 4*level + parity; a pair holds
+# levels 0 and 1, or 2 and 3, of one parity). The macros' clock pins sit at the top of the
+# channel, 41 um above its mouth, so the buffer stands at the mouth and drives the two pins
+# up the channel. The SRAMs then clock well ahead of the registers, which the specification
+# asks for (at least 55 ps at FF). The timer does not follow nets that odb makes in this
+# session, so the branch is judged after the database is read again.
 if { [llength $::cts_srams] > 0 } {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set root [[$block findBTerm clk] getNet]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set groups [dict create]
+  set pairs [dict create]
   foreach name $::cts_srams {
     set inst [$block findInst $name]
     if { ![regexp {g_macro\\?\[(\d+)\\?\]} $name -> m] } {
       utl::error FLW 731 "Cannot tell the bank of $name."
     }
-    dict lappend groups [expr {$m % 4}] $inst
+    dict lappend pairs [expr {2 * ($m % 4) + $m / 8}] $inst
   }
-  dict for {parity insts} $groups {
-    set buffer [odb::dbInst_create $block $master sram_clk_buf_$parity]
-    set net [odb::dbNet_create $block sram_clk_$parity]
+  dict for {pair insts} $pairs {
+    set buffer [odb::dbInst_create $block $master sram_clk_buf_$pair]
+    set net [odb::dbNet_create $block sram_clk_$pair]
     [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
     set xs {}
@@ -29,13 +32,13 @@ if { [llength $::cts_srams] > 0 } {
       lappend xs [[$inst getBBox] xMin] [[$inst getBBox] xMax]
       lappend ys [[$inst getBBox] yMin]
     }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {[tcl::mathfunc::min {*}$ys] - 3 * [$block getDbUnitsPerMicron]}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - $dbu / 2}]
+    set y [expr {[tcl::mathfunc::min {*}$ys] - round(($::env(MACRO_ROWS_HALO_Y) + 0.6) * $dbu)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $net setSigType CLOCK
   }
-  utl::info FLW 732 "SRAM branch: [dict size $groups] buffers for [llength $::cts_srams] macros."
+  utl::info FLW 732 "SRAM branch: [dict size $pairs] buffers for [llength $::cts_srams] macros."
   global_connect
   detailed_placement
 }

@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# clock wires as the tree builder saw them (cts_pre.tcl)
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

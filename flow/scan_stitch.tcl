@@ -4,9 +4,10 @@
 # line "chain flop" per flop (chain 0 for clk, 1 for ring_clk, -1 for neither). SCAN_CHAINS
 # gives, for each chain, the net that feeds it and the pin that it ends on:
 #   chain head tail ...   head: an input port; tail: an output port, or INSTANCE/PIN
-# Each chain runs through its flops column by column, west to east, up one column and down
-# the next. A synchronizer's stages stay together in stage order, so that a first stage
-# always feeds its own second stage and never ends a chain. The chain order is written to
+# Each chain takes the flops of one clock branch after another, and each branch column by
+# column, west to east, up one column and down the next. A synchronizer's stages stay
+# together in stage order, so that a first stage always feeds its own second stage and
+# never ends a chain. The chain order is written to
 # scan_chains.txt, one line "chain position flop" per flop, head first.
 
 proc scan_location { inst } {
@@ -14,7 +15,10 @@ proc scan_location { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Flops in chain order: synchronizer groups count as one unit, at their first stage.
+# Flops in chain order. Flops on one clock net (the port's, or one clock gate's) stay
+# together, so that a flop's SI comes from a flop on the same branch of the tree: between
+# gated and free branches the tree leaves up to 100 ps of skew, which the short SI paths
+# would need hold buffers for. Synchronizer groups count as one unit, at their first stage.
 proc scan_order { insts column } {
   set units [dict create]
   foreach inst $insts {
@@ -25,21 +29,51 @@ proc scan_order { insts column } {
       dict set units $name [list [list 0 $inst]]
     }
   }
-  set placed {}
+
+  set branches [dict create]
   dict for {key members} $units {
     set members [lsort -integer -index 0 $members]
-    lassign [scan_location [lindex $members 0 1]] x y
-    set band [expr {$x / $column}]
-    set key_y [expr {$band % 2 == 0 ? $y : -$y}]
-    lappend placed [list $band $key_y $members]
+    set first [lindex $members 0 1]
+    lassign [scan_location $first] x y
+    set clock [[[$first findITerm CLK] getNet] getName]
+    dict lappend branches $clock [list $x $y $members]
+  }
+
+  # branches by the column of their centre, then each branch column by column
+  set ordered {}
+  dict for {clock placed} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $placed {
+      set sum_x [expr {$sum_x + [lindex $unit 0]}]
+      set sum_y [expr {$sum_y + [lindex $unit 1]}]
+    }
+    set count [llength $placed]
+    lappend ordered [list [expr {$sum_x / $count / $column}] [expr {$sum_y / $count}] $placed]
   }
   set order {}
-  foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
-    foreach member [lindex $unit 2] {
-      lappend order [lindex $member 1]
+  foreach branch [scan_serpentine $ordered] {
+    set keyed {}
+    foreach unit [lindex $branch 2] {
+      lappend keyed [list [expr {[lindex $unit 0] / $column}] [lindex $unit 1] [lindex $unit 2]]
+    }
+    foreach unit [scan_serpentine $keyed] {
+      foreach member [lindex $unit 2] {
+        lappend order [lindex $member 1]
+      }
     }
   }
   return $order
+}
+
+# items {column y payload} in column order, up one column and down the next
+proc scan_serpentine { items } {
+  set keyed {}
+  foreach item $items {
+    lassign $item band y payload
+    lappend keyed [list $band [expr {$band % 2 == 0 ? $y : -$y}] $payload]
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 }
 
 # the net that drives an end of a chain: an output port's net loses its tie cell first

@@ -215,7 +215,6 @@ module dru_slice (
   // feature macros
   dru_slice_banks u_banks (
     .clk             (clk),
-    .scan_en         (scan_en),
     .read_enable     (read_enable),
     .read_address    (read_address),
     .write_a         (write_a),

@@ -1,7 +1,6 @@
 // Sixteen feature macros of the slice with their input registers
 module dru_slice_banks (
   input  logic         clk,
-  input  logic         scan_en,
 
   input  logic [15:0]  read_enable,
   input  logic [127:0] read_address,
@@ -27,7 +26,6 @@ module dru_slice_banks (
       logic        we;
       logic [7:0]  addr;
       logic [31:0] wdata;
-      logic        write_clk;
 
       always_ff @(posedge clk) begin
         ce <= read_enable[m] | write_a[m] | write_b[m];
@@ -41,15 +39,12 @@ module dru_slice_banks (
         end
       end
 
-      dru_clock_gate u_cg_wdata (
-        .clk         (clk),
-        .enable      (write_a[m] | write_b[m]),
-        .test_enable (scan_en),
-        .gclk        (write_clk)
-      );
-
-      always_ff @(posedge write_clk) begin
-        wdata <= (write_macro_a == 4'(m)) ? write_data_a : write_data_b;
+      // The write data register takes an enable, not a clock gate: a gate sits high in the
+      // clock tree, and its enable would lose the gated branch's insertion delay.
+      always_ff @(posedge clk) begin
+        if (write_a[m] | write_b[m]) begin
+          wdata <= (write_macro_a == 4'(m)) ? write_data_a : write_data_b;
+        end
       end
 
       dru_sram_256x32 u_sram (

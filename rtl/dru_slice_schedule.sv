@@ -69,7 +69,6 @@ module dru_slice_schedule (
   logic                  credit_second;
   logic                  no_credit;
   logic                  pair_clk;
-  logic                  incoming_clk;
 
   logic [15:0]           next_read;
   logic [63:0]           next_base;
@@ -86,15 +85,12 @@ module dru_slice_schedule (
     end
   end
 
-  dru_clock_gate u_cg_incoming (
-    .clk         (clk),
-    .enable      (coef_valid),
-    .test_enable (scan_en),
-    .gclk        (incoming_clk)
-  );
-
-  always_ff @(posedge incoming_clk) begin
-    incoming <= coef_data;
+  // coef_valid comes from the port late in the cycle, so it enables the register directly
+  // rather than through a clock gate high in the tree.
+  always_ff @(posedge clk) begin
+    if (coef_valid) begin
+      incoming <= coef_data;
+    end
   end
 
   // queue write

@@ -6,12 +6,12 @@ synth = "build/flow/results/asap7/dru_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/dru_slice/base/6_final.odb"
 gds = "build/flow/results/asap7/dru_slice/base/6_final.gds"
 
-# Partition budgets: each side of a boundary path gets 20% of the period, so the
-# outside takes 80% of the port's own clock.
+# Partition budgets: the partition's side of a boundary path gets 30% of the period, so
+# the outside takes 70% of the port's own clock.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 80.0]
-output_pct = [0.0, 80.0]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
