@@ -86,6 +86,35 @@ The two sides of every crossing reset on both resets: the ring side on
 abandons a transfer on both sides. The configuration registers and the
 core's copy each reset only with their own domain.
 
+Scan
+----
+
+Every flop without an asynchronous reset becomes a scan flop (SDFH, which has only an
+inverted output, so each flop inverts the shifted data). The reset synchronizers keep
+their asynchronous flops and are in no chain. A chain holds the flops of one clock only,
+so no lockup latch is needed, and the stages of each ``dru_sync`` are consecutive, so a
+first stage never ends a chain. The top joins the partitions' chains to its own ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, from ``scan_in`` to ``scan_out``
+   * - 0
+     - ``clk``
+     - the top's own, then ``u_frontend`` chain 0
+   * - 1 to 4
+     - ``clk``
+     - ``u_slice0`` to ``u_slice3`` chain 0
+   * - 5
+     - ``ring_clk``
+     - the top's own, then chain 1 of ``u_frontend``, ``u_slice0``, ``u_slice1``,
+       ``u_slice2`` and ``u_slice3``
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The clock gates pass the
+clock while ``scan_en`` is 1.
+
 Partition interfaces
 --------------------
 

@@ -33,7 +33,15 @@ if { [llength $::cts_srams] > 0 } {
       lappend ys [[$inst getBBox] yMin]
     }
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - $dbu / 2}]
-    set y [expr {[tcl::mathfunc::min {*}$ys] - round(($::env(MACRO_ROWS_HALO_Y) + 0.6) * $dbu)}]
+    # the highest row below the macros
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set y 0
+    foreach row [$block getRows] {
+      set row_y [[$row getBBox] yMin]
+      if { [[$row getBBox] yMax] <= $bottom && $row_y > $y } {
+        set y $row_y
+      }
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $net setSigType CLOCK
