@@ -4,6 +4,7 @@ LEVELS := dru_slice dru_frontend dru_top
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include scripts/measure.mk
 
 .PHONY: test bench xcheck early signoff-bench $(addprefix signoff-bench-,$(LEVELS)) ci-synth-top \
   signoff $(addprefix signoff-,$(LEVELS)) coverage
@@ -67,3 +68,18 @@ signoff: $(addprefix signoff-,$(LEVELS))
 # line and branch coverage of the RTL at every level
 coverage:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only coverage --out build/coverage/$(level) &&) true
+
+# scan shift through every chain of a level's final netlist (the top with both partitions)
+SCAN_SHIFT_OUT = $(FLOW_ROOT)/build/scan_shift
+.PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+
+scan-shift-dru_slice scan-shift-dru_frontend: scan-shift-%: $(FLOW_STAMPS)/%/final.done
+	python3 scripts/scan_shift.py --level $* --netlist $(call FLOW_RESULTS,$*)/6_final.v \
+	  --chains $(call FLOW_RESULTS,$*)/scan_chains.txt --out $(SCAN_SHIFT_OUT)/$*
+
+scan-shift-dru_top: $(FLOW_STAMPS)/dru_top/final.done
+	python3 scripts/scan_shift.py --level dru_top \
+	  $(foreach level,$(LEVELS),--netlist $(call FLOW_RESULTS,$(level))/6_final.v) \
+	  $(foreach level,$(LEVELS),--chains $(level)=$(call FLOW_RESULTS,$(level))/scan_chains.txt) \
+	  --out $(SCAN_SHIFT_OUT)/dru_top

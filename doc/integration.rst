@@ -55,5 +55,8 @@ Six chains: chain 0 runs through the top's ``clk`` registers and the front
 end, chains 1 to 4 through slices 0 to 3, and chain 5 through every
 ``ring_clk`` register. Chains do not mix the two clocks, so no lockup latches
 are needed. The reset synchronizers keep their asynchronous flops and are not
-on a chain. Chains are not stitched in the current database; ``scan_out``
-reads 0 until they are.
+on a chain. Every scan flop has only an inverted output, so a chain of n flops
+returns its input inverted when n is odd. The order of the flops in each chain is in
+``scan_chains.txt`` beside each level's database (the top's own flops first, then each
+partition's in the order of the table in the specification). In shift mode ``scan_en``
+is 1, both clocks run at 100 MHz, and ``rst_n`` and ``ring_rst_n`` are held at 1.

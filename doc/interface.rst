@@ -83,7 +83,7 @@ Ports
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - in, out
      - 
-     - scan chains; ``scan_out`` is 0 until chains are stitched
+     - scan chains (doc/spec.rst, scan)
 
 A transfer happens on a rising clock edge where valid and ready are both 1.
 Every ready and valid output comes straight from a flip-flop. A ready may

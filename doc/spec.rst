@@ -141,7 +141,7 @@ meaning as the top's.
      - scan; chain 0 is on ``clk``, chain 1 on ``ring_clk``
    * - ``scan_out[1:0]``
      - out
-     - scan; 0 until stitched
+     - scan; driven by the last flop of each chain
    * - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_in_last``, ``ring_in_ready``
      - in, out
      - ring input

@@ -41,7 +41,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/supplies.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # repair margins, used by placement and every later repair

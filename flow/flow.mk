@@ -25,7 +25,8 @@ FLOW_SYNTH_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk \
   $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(wildcard $(FLOW_ROOT)/flow/cells/*.v)
 FLOW_FLOORPLAN_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/constraints/$(1).func.sdc \
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl) $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/keepout.tcl
-FLOW_PLACE_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/flow/scan_stitch.tcl
+FLOW_PLACE_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
+  $(FLOW_ROOT)/flow/resize_pre.tcl $(FLOW_ROOT)/flow/resize_post.tcl
 FLOW_CTS_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl
 FLOW_GRT_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc
 FLOW_ROUTE_IN = $(FLOW_COMMON)
@@ -159,5 +160,5 @@ ci-place: $(FLOW_STAMPS)/dru_slice/floorplan.done
 	  $(call ORFS,dru_slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_chains.tcl
 
 # the floorplan and SLVT checks, each shown failing on a spoiled copy of the placed slice
-check-cases: $(FLOW_STAMPS)/dru_slice/place.done
+check-cases: $(foreach level,$(FLOW_LEVELS),$(FLOW_STAMPS)/$(level)/final.done)
 	for case in $(FLOW_ROOT)/tests/cases/check_*.sh; do bash $$case || exit 1; done

@@ -12,4 +12,13 @@ export MAX_ROUTING_LAYER = M5
 export UTILIZATION_TARGET = 52
 
 # placement
-export PLACE_DENSITY = 0.66
+# At 0.66 the placer packed the accumulators, the scaling and the result buffers into the
+# south-east corner by the result pins, where global routing overflowed by 20,000 tracks in
+# 48 x 30 um. A lower density spreads them over the whole logic band.
+export PLACE_DENSITY = 0.56
+
+# global routing
+# About 4,500 overflow entries lie in gcells that a macro blocks on M2 to M4, at the SRAM
+# pins on the macro edges. The flow goes on to detailed routing with what overflow is left
+# after ten rounds, and the router's own count decides.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -10,6 +10,6 @@ set_io_pin_constraint -region bottom:12-84 -pin_names {
   fill_valid fill_data[*] fill_user[*] fill_ready
 }
 set_io_pin_constraint -region bottom:95-97 -pin_names {clk}
-set_io_pin_constraint -region bottom:125-190 -pin_names {
+set_io_pin_constraint -region bottom:100-190 -pin_names {
   result_valid result_data[*] result_head[*] result_last result_ready
 }
