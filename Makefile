@@ -9,7 +9,7 @@ include scripts/measure.mk
 .PHONY: test bench xcheck early signoff-bench $(addprefix signoff-bench-,$(LEVELS)) ci-synth-top \
   signoff $(addprefix signoff-,$(LEVELS)) coverage
 
-# The landing test: design lists, locked limits, designs, bench and mutants at every
+# The landing test: design lists, locked limits, designs, bench, coverage and mutants at every
 # level, the four-state check, the slice through global placement with its floorplan
 # checks, and the early constraint checks of every level. Run it with make -j3.
 test: signoff-bench xcheck early
@@ -19,7 +19,7 @@ signoff-bench: $(addprefix signoff-bench-,$(LEVELS))
 $(addprefix signoff-bench-,$(LEVELS)): signoff-bench-%:
 	python3 scripts/update_designs.py --check
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants
 
 bench:
 	$(SIGNOFF) run signoff/dru_top.toml --only lock,design,bench -v

@@ -53,3 +53,29 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.365]
 output_ns = [0.0, 0.365]
+
+# Scan is inserted by the flow: the top's own flops are swapped at the floorplan and
+# stitched ahead of the partitions' chains after global placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# pin resets, each synchronized into both clocks (doc/spec.rst, clocks and resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through three-stage reset synchronizers in each clock"
+
+# ring and core handshake of the top's status registers (doc/interface.rst, register transfers)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.u_ring_regs.acknowledge", "u_status.u_ring_regs.request"]
+reason = "request and acknowledge of the four-phase transfer handshake, three stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.u_ring_regs.snapshot", "u_status.u_ring_regs.transfer_clear"]
+reason = "held in the source domain from the request until the acknowledge, and taken only while the synchronized request or acknowledge says so"

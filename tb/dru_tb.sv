@@ -82,8 +82,10 @@ module dru_tb;
     .scan_out       (scan_out)
   );
 
-  // Clocks
+  // Clocks. clk_stopped holds clk low, as a core clock that is switched off would.
   real    clk_period_ns = 0.909;
+  real    clk_cycle_ns = 0.909;
+  bit     clk_stopped = 1'b0;
   longint cycle = 0;
   longint ring_cycle = 0;
 
@@ -91,8 +93,9 @@ module dru_tb;
     longint period_ps;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     period_ps = longint'(clk_period_ns * 1000.0);
+    clk_cycle_ns = period_ps / 1000.0;
     forever begin
-      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0) clk = !clk_stopped;
       #((period_ps / 2) / 1000.0) clk = 1'b0;
     end
   end
@@ -318,6 +321,7 @@ module dru_tb;
   bit           query_hold = 1'b0;
   bit           query_release = 1'b0;
   int           next_query_id = 0;
+  longint       query_beats = 0;
 
   // Configuration the core may use for a new beat 0: one entry, or two while a
   // transfer is in flight (old, new)
@@ -569,6 +573,7 @@ module dru_tb;
       query_index = 0;
     end else begin
       if (query_tvalid && query_tready) begin
+        query_beats++;
         if (query_index == 0) begin
           query_started(query_current);
         end
@@ -1085,6 +1090,76 @@ module dru_tb;
     end
   end
 
+  // Release timing. fill_tready and ring_in_ready rise at the sixth edge of their own
+  // clock after the pin rises, and query_tready within 100 ns of rst_n once the ring is
+  // out of reset. The rise is timed rather than counted in edges, so a pin that rises
+  // on an edge may count that edge or not: the sixth edge falls 5 to 6 periods later.
+  realtime core_release_ns = 0.0;
+  realtime ring_release_ns = 0.0;
+  bit      fill_ready_due = 1'b0;
+  bit      query_ready_due = 1'b0;
+  bit      ring_ready_due = 1'b0;
+
+  function automatic bit sixth_edge(input realtime since, input real period);
+    return since >= 5.0 * period - 0.0005 && since <= 6.0 * period + 0.0005;
+  endfunction
+
+  always @(posedge rst_n or negedge rst_n) begin
+    core_release_ns = $realtime;
+    fill_ready_due = rst_n;
+    query_ready_due = rst_n && ring_rst_n;
+  end
+
+  always @(posedge ring_rst_n or negedge ring_rst_n) begin
+    ring_release_ns = $realtime;
+    ring_ready_due = ring_rst_n;
+    if (!ring_rst_n) begin
+      query_ready_due = 1'b0;
+    end
+  end
+
+  always @(posedge fill_tready) begin
+    if (fill_ready_due) begin
+      fill_ready_due = 1'b0;
+      if (!sixth_edge($realtime - core_release_ns, clk_cycle_ns)) begin
+        fail($sformatf("fill_tready rose %.3f ns after rst_n, not at the sixth clk edge",
+                       $realtime - core_release_ns));
+      end
+    end
+  end
+
+  always @(posedge query_tready) begin
+    query_ready_due = 1'b0;
+  end
+
+  always @(posedge ring_in_ready) begin
+    if (ring_ready_due) begin
+      ring_ready_due = 1'b0;
+      if (!sixth_edge($realtime - ring_release_ns, 10.0)) begin
+        fail($sformatf("ring_in_ready rose %.3f ns after ring_rst_n, not at the sixth ring_clk edge",
+                       $realtime - ring_release_ns));
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fill_ready_due && $realtime - core_release_ns > 6.0 * clk_cycle_ns + 0.0005) begin
+      fill_ready_due = 1'b0;
+      fail("fill_tready still 0 after the sixth clk edge since rst_n rose");
+    end
+    if (query_ready_due && $realtime - core_release_ns > 100.0) begin
+      query_ready_due = 1'b0;
+      fail("query_tready still 0 100 ns after rst_n rose");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_ready_due && $realtime - ring_release_ns > 60.0005) begin
+      ring_ready_due = 1'b0;
+      fail("ring_in_ready still 0 after the sixth ring_clk edge since ring_rst_n rose");
+    end
+  end
+
   // Assert resets. Queries and results in flight are lost, and after a core
   // reset the core loads the ring registers as they stand.
   function automatic void assert_resets(input bit core, input bit ring);
@@ -1547,6 +1622,7 @@ module dru_tb;
   task automatic test_window();
     logic [255:0] data;
     query_item query;
+    longint stalled_beats;
     load_window();
     $display("FIGURE window_load_cycles %0d", fill_last_cycle - fill_first_cycle + 1);
     for (int row = 0; row < 4; row++) begin
@@ -1613,6 +1689,37 @@ module dru_tb;
     if (window[2][1][3][3][0] != byte'(data[7:0]) || window[6][0][2][5][0] != byte'(~data[7:0])) begin
       fail("bench: model window did not keep the later beat");
     end
+
+    // A long result stall backs results up through the slices into the front end,
+    // which must then stop taking query beats. Rewrites go on meanwhile, and shorter
+    // stalls follow while the queries drain.
+    stalled_beats = count_results;
+    push_random_queries(12, 1'b0);
+    for (int index = 0; index < 200; index++) begin
+      fill_push(FILL_REWRITE, 11'(random32()), '0);
+    end
+    while (count_results == stalled_beats) begin
+      @(posedge clk);
+    end
+    result_ready_percent = 0;
+    wait_cycles(2000);
+    stalled_beats = query_beats;
+    wait_cycles(1000);
+    if (query_beats != stalled_beats) begin
+      fail($sformatf("%0d query beats taken between 2000 and 3000 cycles into a result stall",
+                     query_beats - stalled_beats));
+    end
+    if (query_queue.size() == 0) begin
+      fail("bench: the queries ran out before the stall reached the query port");
+    end
+    for (int stall = 0; stall < 6; stall++) begin
+      result_ready_percent = 100;
+      wait_cycles(random_range(5, 60));
+      result_ready_percent = 0;
+      wait_cycles(random_range(150, 600));
+    end
+    result_ready_percent = 100;
+    wait_quiet();
     audit(1'b0);
   endtask
 
@@ -1914,6 +2021,29 @@ module dru_tb;
     wait_quiet();
     configure(geometry_c);
     push_random_queries(2, 1'b0);
+    wait_quiet();
+
+    // SYNC while BUSY on every node. With clk stopped no core can take its transfer,
+    // so each node stays BUSY, reads 0 from STATUS and drops a second SYNC. That one
+    // carries CLEAR, which must not reach the counters: the audit below expects them
+    // uncleared.
+    clk_stopped = 1'b1;
+    for (int node = 0; node < 6; node++) begin
+      sync(node, 1'b0);
+      check_state(node, 3'b011);
+      for (int index = 0; index < 4; index++) begin
+        void'(ring_post_check(node, 8'h20 + index, 32'd0));
+      end
+      sync(node, 1'b1);
+      check_state(node, 3'b111);
+    end
+    clk_stopped = 1'b0;
+    for (int node = 0; node < 6; node++) begin
+      wait_idle(node);
+      check_state(node, 3'b110);
+      ring_write(node, 8'h02, 32'd4);
+      check_state(node, 3'b010);
+    end
     audit(1'b0);
   endtask
 
