@@ -19,3 +19,5 @@ place_dru_frontend_6,dru_frontend,place,-48.7,-273.3,3.5,n/a,0,5569.0,33949,2211
 place_dru_top_6,dru_top,place,-99.5,-794.9,13.9,n/a,0,2044.0,19613,221166d
 place_dru_top_4,dru_top,place,-99.5,-794.9,13.9,0.299,0,2044,19613,uncommitted
 place_dru_top_7,dru_top,place,-27.9,-27.9,13.9,n/a,0,2056.1,19715,579a0fa
+cts_dru_slice_2,dru_slice,cts probe,-351.9,-4933.1,-74.3,n/a,n/a,n/a,n/a,713161d
+grt_dru_slice_1,dru_slice,grt probe,n/a,n/a,n/a,31292,n/a,n/a,n/a,ad2476a
