@@ -6,11 +6,24 @@
 # set_driving_cell, which write_timing_model would count into every arc.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+set stage final
+if { [info exists ::env(ABSTRACT_STAGE)] } {
+  set stage $::env(ABSTRACT_STAGE)
+}
+read_db $::env(RESULTS_DIR)/[dict get {final 6_final.odb grt 5_1_grt.odb} $stage]
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# From a globally routed database, which has no extraction yet, the wires are estimated
+# from placement, the clock's on M5 as the tree builder had them.
+if { $stage == "final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # write_timing_model would count the source latency into every arc
 set_clock_latency -source 0 [all_clocks]

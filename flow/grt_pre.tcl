@@ -4,6 +4,10 @@
 # once the tree is built, so the committed SDC (FLOW_SDC) is read again here, in a session
 # that has read the tree and the SRAM branch from the database. The flow's clock tree step
 # skips its own repair (SKIP_CTS_REPAIR_TIMING) for the same reason.
+# The slice's global routing stopped at 42% usage with 125 tracks of overflow under the
+# platform's 25% layer adjustment, and the router itself proposed 18% (GRT-0704).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.18
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -17,3 +21,34 @@ detailed_placement
 global_connect
 report_worst_slack -max
 report_worst_slack -min
+
+# The SRAM nets run up to 41 um along the pin channels, where there are no rows. The
+# repair after global routing buffered some of them in the channels or over the macros,
+# and detailed placement then failed on those buffers (DPL-0036 on nine wire buffers), so
+# the later repairs leave every net of an SRAM pin as it is now.
+set sram_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match fakeram7_* [[$inst getMaster] getName]] } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+        lappend sram_nets [$net getName]
+      }
+    }
+  }
+}
+if { [llength $sram_nets] > 0 } {
+  set_dont_touch [get_nets $sram_nets]
+  utl::info FLW 740 "Held [llength $sram_nets] SRAM nets out of the later repairs."
+}
+
+# The repair after global routing can still put a buffer where the stock legalization,
+# which searches 100 rows, finds no site (DPL-0036 on two wire buffers in the slice). This
+# repair legalizes with a wider search itself, inside its own incremental routing round.
+proc ::repair_design_helper { } {
+  set margins [list -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)]
+  log_cmd repair_design -verbose {*}$margins
+  global_route -start_incremental
+  detailed_placement -max_displacement {2000 400}
+  global_route -end_incremental -allow_congestion
+}

@@ -1,7 +1,7 @@
 # dru_top: floorplan and placement settings
 # floorplan
-export DIE_AREA = 0 0 467.4 212.2
-export CORE_AREA = 1.08 1.08 466.32 211.12
+export DIE_AREA = 0 0 467.35 212.5
+export CORE_AREA = 1.08 1.08 466.27 211.42
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dru_top/macros.tcl
 # The blocks are placed by hand, so the macro placer only needs them to fit the core.
 export MACRO_PLACE_HALO = 0 0
