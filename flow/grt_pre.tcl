@@ -8,6 +8,19 @@
 # platform's 25% layer adjustment, and the router itself proposed 18% (GRT-0704).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.18
 
+# A level whose tree is not yet balanced (FLOW_REPAIR_HOLD = 0) gets setup repair only, so
+# that its hold misses are measured rather than buried under thousands of buffers.
+proc ::repair_timing_helper { args } {
+  set additional_args {}
+  append_env_var additional_args SETUP_SLACK_MARGIN -setup_margin 1
+  append_env_var additional_args HOLD_SLACK_MARGIN -hold_margin 1
+  append_env_var additional_args TNS_END_PERCENT -repair_tns 1
+  if { [info exists ::env(FLOW_REPAIR_HOLD)] && !$::env(FLOW_REPAIR_HOLD) } {
+    lappend additional_args -setup
+  }
+  log_cmd repair_timing {*}$additional_args {*}$args -verbose
+}
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -5,3 +5,8 @@
 # Lifting the case analysis for this step lets repair_design build its buffer tree;
 # resize_post.tcl sets it again.
 unset_case_analysis [get_ports scan_en]
+
+# The clock nets are the tree builder's. Left to this repair, the top's clk net got four
+# wire buffers at the port and one at each slice's clock pin, which the tree then hung
+# registers behind, 368 ps after the root.
+set_dont_touch [get_nets {clk ring_clk}]

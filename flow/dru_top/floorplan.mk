@@ -19,3 +19,19 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
+
+# clock tree
+# The top's registers stand in channels 7 to 12 um wide and up to 210 um long. Clustered by
+# buffer load alone, a leaf spanned such a channel and took 84 ps where others took 26, and
+# the registers' arrivals at FF spread from 184 to 600 ps. Small, tight clusters keep each
+# leaf within a stretch of one channel.
+# Each partition's clock pin gets a leaf of its own: clustered four to a leaf across up to
+# 420 um, the east slices' pins were clocked 300 ps after the west ones at FF.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 20 -macro_clustering_size 1 -macro_clustering_max_diameter 10
+
+# timing repair
+# The first tree clocks the east slices' pins about 300 ps after the west ones and spreads
+# the top's own registers from 400 to 550 ps at FF (runs/cts_dru_top_1.rst). Until it is
+# balanced, the flow repairs setup only and leaves hold to be measured.
+export FLOW_REPAIR_HOLD = 0
