@@ -21,3 +21,6 @@ place_dru_top_4,dru_top,place,-99.5,-794.9,13.9,0.299,0,2044,19613,uncommitted
 place_dru_top_7,dru_top,place,-27.9,-27.9,13.9,n/a,0,2056.1,19715,579a0fa
 cts_dru_slice_2,dru_slice,cts probe,-351.9,-4933.1,-74.3,n/a,n/a,n/a,n/a,713161d
 grt_dru_slice_1,dru_slice,grt probe,n/a,n/a,n/a,31292,n/a,n/a,n/a,ad2476a
+route_dru_frontend_1,dru_frontend,signoff,-0.7,-0.7,5.7,0,0,6178.9,n/a,23e870e
+cts_dru_top_1,dru_top,cts probe,n/a,n/a,-178.1,n/a,n/a,n/a,n/a,f88ee30
+grt_dru_top_1,dru_top,grt,-129.7,-1615.7,-209.9,0,n/a,n/a,n/a,fdf83b2
