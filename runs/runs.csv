@@ -24,3 +24,4 @@ grt_dru_slice_1,dru_slice,grt probe,n/a,n/a,n/a,31292,n/a,n/a,n/a,ad2476a
 route_dru_frontend_1,dru_frontend,signoff,-0.7,-0.7,5.7,0,0,6178.9,n/a,23e870e
 cts_dru_top_1,dru_top,cts probe,n/a,n/a,-178.1,n/a,n/a,n/a,n/a,f88ee30
 grt_dru_top_1,dru_top,grt,-129.7,-1615.7,-209.9,0,n/a,n/a,n/a,fdf83b2
+route_dru_slice_1,dru_slice,signoff,-37.5,-1099.9,0.5,0,0,6565.3,n/a,f88ee30

@@ -193,14 +193,21 @@ if { ![info exists ::env(B0_SESSION)] } {
   row "hold, shift, FF, before" [timing before_shift_fast hold]
   row "transition over $max_transition ps, SS, before" [transitions before_func_slow]
   row "transition over $max_transition ps, FF, before" [transitions before_func_fast]
+  if { $parasitics eq "spef" } {
+    row "parasitics in the repairs" "SPEF, estimate on changed nets"
+  } else {
+    row "parasitics in the repairs" "placement estimate"
+  }
   row "func: buffers for transition" [figure repair_func added_design]
+
+  # A repair that stopped leaves the ECO size unknown, so it counts as a miss.
   if { [figure repair_func design_error] ne "" } {
-    row "func: transition repair stopped" [figure repair_func design_error]
+    row "func: transition repair stopped" [figure repair_func design_error] "runs" 0
   }
   foreach mode { func shift } {
     row "$mode: hold buffers" [figure repair_$mode added_hold]
     if { [figure repair_$mode hold_error] ne "" } {
-      row "$mode: hold repair stopped" [figure repair_$mode hold_error]
+      row "$mode: hold repair stopped" [figure repair_$mode hold_error] "runs" 0
     }
   }
   row "existing cells resized" [figure after_func_slow resized]
@@ -262,6 +269,38 @@ set block [ord::get_db_block]
 source $flow_home/platforms/asap7/setRC.tcl
 set_dont_use $dont_use
 
+# clock-tree cells: drivers of clock nets and the dummy loads CTS added for balance
+proc clock_tree_cell { inst } {
+  set clock_inputs 0
+  set data_pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    if { [$net getSigType] ne "CLOCK" } {
+      incr data_pins
+    } elseif { [$iterm isOutputSignal] } {
+      return 1
+    } else {
+      incr clock_inputs
+    }
+  }
+  return [expr {$clock_inputs > 0 && $data_pins == 0}]
+}
+
+# Fillers come out and the clock tree is held before any parasitics exist. Removing a filler
+# disconnects its supply pins, and once the estimator is set up that marks the supply nets
+# stale, so that the first repair then stops with EST-0104.
+if { $kind eq "repair" } {
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [clock_tree_cell $inst] } {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 # Parasitics: the SPEF for every net the earlier sessions left alone, an estimate for the rest.
 # The whole-design estimate comes first even with a SPEF, because it sets up the estimator
 # that the repairs and the changed nets need. The SPEF then replaces it.
@@ -271,7 +310,12 @@ if { $parasitics eq "spef" } {
     # The changed nets no longer match the SPEF, which is expected here.
     suppress_message STA 1651
   }
-  read_spef $spef
+  # Every corner reads its own copy. One shared copy keeps a single reduced model per driver,
+  # so the second corner was timed with the first one's pin loads (at FF, 13 ps less clock
+  # latency on one flop and hold slacks a few ps off).
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
   if { $input ne "original" } {
     foreach net [read_figures $out/$input.nets] {
       est::estimate_parasitic_net [get_nets $net]
@@ -385,18 +429,7 @@ if { $kind eq "measure" } {
   exit 0
 }
 
-# repair: fillers out, the clock tree held, then transitions and hold as B0 would fix them
-remove_fillers
-foreach net [$block getNets] {
-  if { [$net getSigType] eq "CLOCK" } {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED" } {
-        $inst setPlacementStatus FIRM
-      }
-    }
-  }
-}
+# repair: transitions and hold as B0 would fix them
 set figures [dict create before [timing_figures $corners]]
 set start [placement $block]
 

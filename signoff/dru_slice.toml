@@ -56,3 +56,11 @@ reason = "held in the source domain from the request until the acknowledge, and 
 scheme = "static"
 from = ["slice_id"]
 reason = "slice_id is tied to a constant at each slice instance in the top"
+
+# fill_user is the fill stream's tuser as at the top's port, {head[2:0], level, y, x}.
+# head[1:0] (bits 9:8) is the slice's own number, which the top has already decoded into
+# this slice's fill_valid.
+[[allow]]
+what = "unread_input"
+names = ["fill_user[8]", "fill_user[9]"]
+reason = "head[1:0] of the fill beat equals slice_id, decoded by the top's fill router"
