@@ -51,17 +51,11 @@ early: ci-place synth-dru_frontend ci-synth-top
 runs/img/dru_top_place_small.png: runs/img/dru_top_place.png
 	convert $< -resize 800x $@
 
-# Whole sign-off of each level from its routed layout, recorded in runs/signoff.csv. The
-# top needs both partitions' layouts and views first.
+# Whole sign-off of each level from its routed layout after the sign-off ECO, recorded in
+# runs/signoff.csv. The top needs both partitions' layouts and views first.
 SIGNOFF_RECORD ?= --record
-signoff-dru_slice: final-dru_slice
-	$(SIGNOFF) run signoff/dru_slice.toml $(SIGNOFF_RECORD)
-
-signoff-dru_frontend: eco-dru_frontend
-	$(SIGNOFF) run signoff/dru_frontend.toml $(SIGNOFF_RECORD)
-
-signoff-dru_top: final-dru_top
-	$(SIGNOFF) run signoff/dru_top.toml $(SIGNOFF_RECORD)
+$(addprefix signoff-,$(LEVELS)): signoff-%: eco-%
+	$(SIGNOFF) run signoff/$*.toml -D views=$(FLOW_BUILD)/results/asap7 $(SIGNOFF_RECORD)
 
 signoff: $(addprefix signoff-,$(LEVELS))
 
@@ -74,12 +68,11 @@ SCAN_SHIFT_OUT = $(FLOW_ROOT)/build/scan_shift
 .PHONY: scan-shift $(addprefix scan-shift-,$(LEVELS))
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
 
-scan-shift-dru_frontend: $(FLOW_STAMPS)/dru_frontend/eco.done
-scan-shift-dru_slice scan-shift-dru_frontend: scan-shift-%: $(FLOW_STAMPS)/%/final.done
+scan-shift-dru_slice scan-shift-dru_frontend: scan-shift-%: $(FLOW_STAMPS)/%/eco.done
 	python3 scripts/scan_shift.py --level $* --netlist $(call FLOW_RESULTS,$*)/6_final.v \
 	  --chains $(call FLOW_RESULTS,$*)/scan_chains.txt --out $(SCAN_SHIFT_OUT)/$*
 
-scan-shift-dru_top: $(FLOW_STAMPS)/dru_top/final.done
+scan-shift-dru_top: $(FLOW_STAMPS)/dru_top/eco.done
 	python3 scripts/scan_shift.py --level dru_top \
 	  $(foreach level,$(LEVELS),--netlist $(call FLOW_RESULTS,$(level))/6_final.v) \
 	  $(foreach level,$(LEVELS),--chains $(level)=$(call FLOW_RESULTS,$(level))/scan_chains.txt) \

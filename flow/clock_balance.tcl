@@ -4,8 +4,11 @@
 # partition's clock pin on a buffer of its own (clk_pin_INSTANCE). Here, with the built
 # tree read back and the clocks propagated, each of these heads gets an arrival at FF:
 # the mean latency of the registers below a tap, and for a partition the arrival at its
-# pin plus the middle of the insertion window that its fast view gives
-# (min_clock_tree_path to max_clock_tree_path of its clk pin). Every head that is early
+# pin plus the insertion of its registers, the max_clock_tree_path of its clk pin in its
+# view. The min_clock_tree_path is the slice's SRAM branch, which no top path reaches:
+# balanced to the middle of the two, the top's registers captured 171 ps before the
+# slice's registers launched, and u_slice2/fill_ready missed setup by 129 ps
+# (runs/route_dru_top_3.rst). Every head that is early
 # against the latest gets delay buffers in front of it, a few at a time, until all are
 # within FLOW_CLOCK_BALANCE_PS of the latest, by the score below. Hold and setup repair follow.
 #
@@ -37,8 +40,9 @@ proc ::balance_view_insertion { master corner } {
         }
         lappend window $value
       }
-      # the views are in ps
-      return [expr {([lindex $window 0] + [lindex $window 1]) / 2.0}]
+      # the views are in ps; the window is kept for the log
+      utl::info FLW 780 "$master $corner clock tree paths (ps): min [lindex $window 0], max [lindex $window 1]"
+      return [lindex $window 1]
     }
   }
   utl::error FLW 762 "No $corner view for $master in [string toupper $corner]_LIB_FILES."

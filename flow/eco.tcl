@@ -1,4 +1,8 @@
-# Sign-off ECO on the routed front end, written as the variant eco beside base
+# Sign-off ECO on a routed level, written as the variant eco beside base (flow/flow.mk)
+#
+# It reads the flow's own finish (base/6_0_routed) with its extracted parasitics, repairs
+# transitions, setup and hold there with the flow's margins, legalizes only the cells that
+# it added or resized, and routes their nets again incrementally.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -9,18 +13,7 @@ proc ::eco_figures { label } {
       [expr { [sta::worst_slack_scene $scene max] * 1e12 }] \
       [expr { [sta::worst_slack_scene $scene min] * 1e12 }]]
   }
-  set port [get_ports $::eco_port]
-  set slew [expr { max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) }]
-  puts [format "eco %s: %s transition %.1f ps" $label $::eco_port $slew]
-}
-
-proc ::eco_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [$iterm getInst]
-    }
-  }
-  error "eco: [$net getName] has no driving cell"
+  puts "eco $label: [sta::max_slew_violation_count] transition, [sta::max_capacitance_violation_count] capacitance violations"
 }
 
 # routed base, as the flow finished it (6_final is the ECO's result once it is installed)
@@ -33,8 +26,6 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $base_dir/6_0_routed.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
-
-set ::eco_port {coef_data[31]}
 eco_figures before
 
 # open the routing
@@ -50,20 +41,25 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The two cells are sized by hand. repair_timing -setup with 5 ps of margin swapped 26 cells
-# on the skid_data input paths, a dozen hold buffers among them, and left query_data[46]
-# 6.8 ps of hold slack at FF.
+# The SRAM nets, which grt_pre.tcl held out of the repairs after global routing, are
+# free again: with the routes known, their drivers can be sized, and a new buffer is
+# legalized at the channel's mouth below.
+set freed 0
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] && [$net getSigType] ne "CLOCK" } {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+puts "eco: $freed nets free for the repair again"
 
-# coef_data[31] driver
-# The port's buffer sits about 50 um from its pin; BUFx4 brings the pin under 120 ps.
-set port_driver [eco_driver [[$block findBTerm $::eco_port] getNet]]
-replace_cell [$port_driver getName] BUFx4_ASAP7_75t_L
-
-# skid_data[46] input gate
-# LVT gains about 8 ps at SS and costs about 2 ps of the flop's 32 ps hold slack at FF.
-set skid_flop [$block findInst {skid_data\[46\]$_DFF_P_}]
-set skid_gate [eco_driver [[$skid_flop findITerm D] getNet]]
-replace_cell [$skid_gate getName] AO21x1_ASAP7_75t_L
+# repairs on the routed parasitics: transitions and loads first, then setup to 5 ps (the
+# routed slack that a trial on the front end reached with it), then hold with the margin
+# of every earlier repair (flow/common.mk)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_figures repaired
 
 # added and resized cells
 set changed {}
@@ -73,10 +69,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   if { ![dict exists $masters $name] } {
-    puts "eco: added $name $master"
     incr added
   } elseif { [dict get $masters $name] ne $master } {
-    puts "eco: resized $name [dict get $masters $name] -> $master"
     incr resized
   } else {
     continue
@@ -85,7 +79,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized"
 
-# legalize the changed cells only
+# legalize the changed cells only, as far as the repair after global routing searches
+# (grt_pre.tcl): a buffer on an SRAM net can land in a macro channel, where there are no rows
 set statuses {}
 foreach inst [$block getInsts] {
   if { ![dict exists $changed [$inst getName]] } {
@@ -93,7 +88,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
@@ -114,21 +109,22 @@ dict for {name inst} $changed {
     }
   }
 }
-puts "eco: rerouting [dict size $rerouted] nets: [dict keys $rerouted]"
+puts "eco: rerouting [dict size $rerouted] nets"
 global_route -end_incremental
 
 # detailed routing
-# The router reads the clock trunks' tapered pin segments back without their taper, holds
-# them to the non-default rule's double spacing and raises some 640 markers that the base
-# route ended without; the widths are the default ones, so the layout is unchanged. Its
-# repair passes never clear them, and took 0.5 ps from skid_data[54], the next-worst setup
-# path, so the router stops after the first repair pass.
-# It can also stop with DRT-1231 on a pin of a net that the ECO did not touch; that net's
-# wire is then destroyed as well and the router runs again.
+# On the front end the router read the clock trunks' tapered pin segments back without
+# their taper, held them to the non-default rule's double spacing and raised some 640
+# markers that the base route had ended without; the widths are the default ones, so the
+# layout is unchanged, and sign-off's drc found none of them (runs/eco_dru_frontend_1.rst).
+# Its repair passes never cleared them, so the router stops after ECO_DROUTE_END_ITER
+# passes. It can also stop with DRT-1231 on a pin of a net that the ECO did not touch;
+# that net's wire is then destroyed as well and the router runs again.
+set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 3}]
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 while { true } {
   utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter 1 -verbose 1 } message]
+  set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1 } message]
   set route_log [utl::teeStringEnd]
   if { !$failed } {
     break
@@ -147,16 +143,18 @@ while { true } {
 }
 
 # violations on the rerouted nets
-set stream [open $drc_report]
-set markers [split [string map {"violation type:" \x01} [read $stream]] \x01]
-close $stream
 set own 0
-foreach marker $markers {
-  foreach {source name} [regexp -all -inline {net:(\S+)} $marker] {
-    if { [dict exists $rerouted [string map {\\ {}} $name]] } {
-      puts "eco: violation on a rerouted net:[string trim $marker]"
-      incr own
-      break
+if { [file exists $drc_report] } {
+  set stream [open $drc_report]
+  set markers [split [string map {"violation type:" \x01} [read $stream]] \x01]
+  close $stream
+  foreach marker $markers {
+    foreach {source name} [regexp -all -inline {net:(\S+)} $marker] {
+      if { [dict exists $rerouted [string map {\\ {}} $name]] } {
+        puts "eco: violation on a rerouted net:[string trim $marker]"
+        incr own
+        break
+      }
     }
   }
 }

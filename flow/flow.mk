@@ -4,8 +4,15 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_BUILD = $(FLOW_ROOT)/build/flow
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 4
 OPENROAD ?= openroad
+
+# Each level runs at a thread count of its own, fixed here, since the placer and the router
+# give the same layout again only at the same count: the slice and the front end side by
+# side, then the top. FLOW_CORES serves the CI's synthesis of the top only.
+FLOW_CORES ?= 4
+FLOW_CORES_dru_slice = 4
+FLOW_CORES_dru_frontend = 4
+FLOW_CORES_dru_top = 8
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -13,7 +20,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # ORFS runs its steps in order, so it gets no share of a parallel make.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD) \
-  NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  NUM_CORES=$(FLOW_CORES_$(1)) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/$(1)/base
 
 FLOW_LEVELS = dru_slice dru_frontend dru_top
@@ -27,12 +34,14 @@ FLOW_FLOORPLAN_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_RO
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl) $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/keepout.tcl
 FLOW_PLACE_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
   $(FLOW_ROOT)/flow/resize_pre.tcl $(FLOW_ROOT)/flow/resize_post.tcl
+# The trunk and its balance are the top's alone (FLOW_CLOCK_TRUNK, FLOW_CLOCK_BALANCE_PS).
 FLOW_CTS_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
-  $(FLOW_ROOT)/flow/clock_trunk.tcl
+  $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_trunk.tcl)
 FLOW_GRT_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc \
-  $(FLOW_ROOT)/flow/clock_balance.tcl
+  $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl)
 FLOW_ROUTE_IN = $(FLOW_COMMON)
 FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(call FLOW_RESULTS,$(p))/6_final.gds))
+FLOW_ECO_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc
 FLOW_VIEWS = $(foreach p,$(FLOW_PARTITIONS),$(addprefix $(call FLOW_RESULTS,$(p))/$(p),.lef _slow.lib _fast.lib _typ.lib) \
   $(FLOW_BUILD)/abstract/$(p).v)
 FLOW_REPORT_IN = $(FLOW_ROOT)/flow/place_report.tcl $(FLOW_ROOT)/flow/image.tcl \
@@ -67,6 +76,8 @@ $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_ROUTE_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
+$(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -107,8 +118,22 @@ $(FLOW_STAMPS)/$(1)/final.done: $(FLOW_STAMPS)/$(1)/final.sha $(FLOW_STAMPS)/$(1
 	$(call ORFS,$(1)) clean_finish
 	$(call ORFS,$(1)) do-finish
 	$(call ORFS,$(1)) do-gds
-	$(if $(filter dru_frontend,$(1)),for x in odb def gds v spef sdc; do \
-	  cp $(call FLOW_RESULTS,$(1))/6_final.$$$$x $(call FLOW_RESULTS,$(1))/6_0_routed.$$$$x; done)
+	for x in odb def gds v spef sdc; do \
+	  cp $(call FLOW_RESULTS,$(1))/6_final.$$$$x $(call FLOW_RESULTS,$(1))/6_0_routed.$$$$x; done
+	touch $$@
+
+# Sign-off ECO on the routed layout (flow/eco.tcl), finished as the variant eco beside
+# base. ORFS's do-finish would copy 5_route.odb over the ECO's 6_1_fill.odb, so the report
+# and GDS steps run on their own. The result then becomes the level's 6_final in base,
+# from which its views, its sign-off and the top are built; the flow's own finish stays
+# in base as 6_0_routed, which the ECO reads.
+$(FLOW_STAMPS)/$(1)/eco.done: $(FLOW_STAMPS)/$(1)/eco.sha $(FLOW_STAMPS)/$(1)/final.done
+	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
+	$(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
+	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc
+	for x in odb def gds v spef sdc; do \
+	  cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.$$$$x $(call FLOW_RESULTS,$(1))/6_final.$$$$x; done
 	touch $$@
 
 $(FLOW_STAMPS)/$(1)/report.done: $(FLOW_STAMPS)/$(1)/report.sha $(FLOW_STAMPS)/$(1)/place.done
@@ -123,12 +148,13 @@ $(FLOW_STAMPS)/$(1)/report.done: $(FLOW_STAMPS)/$(1)/report.sha $(FLOW_STAMPS)/$
 	  $(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_chains.tcl
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) eco-$(1)
 synth-$(1): $(FLOW_STAMPS)/$(1)/synth.done
 cts-$(1): $(FLOW_STAMPS)/$(1)/cts.done
 grt-$(1): $(FLOW_STAMPS)/$(1)/grt.done
 route-$(1): $(FLOW_STAMPS)/$(1)/route.done
 final-$(1): $(FLOW_STAMPS)/$(1)/final.done
+eco-$(1): $(FLOW_STAMPS)/$(1)/eco.done
 floorplan-$(1): $(FLOW_STAMPS)/$(1)/floorplan.done
 place-$(1): $(FLOW_STAMPS)/$(1)/place.done
 report-$(1): $(FLOW_STAMPS)/$(1)/report.done
@@ -140,7 +166,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_LEVEL_RULES,$(level))))
 # wants among them, gets a session of its own, because with several loaded the fast view
 # takes the slow clock-to-output.
 define FLOW_ABSTRACT_RULES
-$(FLOW_STAMPS)/$(1)/abstract.done: $(FLOW_STAMPS)/$(1)/$(if $(filter dru_frontend,$(1)),eco,final).done $(FLOW_ROOT)/flow/abstract.tcl
+$(FLOW_STAMPS)/$(1)/abstract.done: $(FLOW_STAMPS)/$(1)/eco.done $(FLOW_ROOT)/flow/abstract.tcl
 	mkdir -p $(FLOW_BUILD)/abstract
 	grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$(1).func.sdc > $(FLOW_BUILD)/abstract/$(1).sdc
 	ABSTRACT_SDC=$(FLOW_BUILD)/abstract/$(1).sdc $(call ORFS,$(1)) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl
@@ -166,21 +192,3 @@ ci-place: $(FLOW_STAMPS)/dru_slice/floorplan.done
 # the floorplan and SLVT checks, each shown failing on a spoiled copy of the placed slice
 check-cases: $(foreach level,$(FLOW_LEVELS),$(FLOW_STAMPS)/$(level)/final.done)
 	for case in $(FLOW_ROOT)/tests/cases/check_*.sh; do bash $$case || exit 1; done
-
-# Sign-off ECO on the routed front end (flow/eco.tcl), finished as the variant eco beside
-# base. ORFS's do-finish would copy 5_route.odb over the ECO's 6_1_fill.odb, so the report
-# and GDS steps run on their own. The result then becomes the front end's 6_final in base,
-# from which its views, its sign-off and the top are built; the flow's own finish stays
-# in base as 6_0_routed, which the ECO reads.
-FLOW_ECO = $(call ORFS,dru_frontend) FLOW_VARIANT=eco
-FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/asap7/dru_frontend/eco
-$(FLOW_STAMPS)/dru_frontend/eco.done: $(FLOW_STAMPS)/dru_frontend/final.done $(FLOW_ROOT)/flow/eco.tcl
-	$(FLOW_ECO) CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
-	$(FLOW_ECO) do-6_report do-gds
-	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
-	for x in odb def gds v spef sdc; do \
-	  cp $(FLOW_ECO_RESULTS)/6_final.$$x $(call FLOW_RESULTS,dru_frontend)/6_final.$$x; done
-	touch $@
-
-.PHONY: eco-dru_frontend
-eco-dru_frontend: $(FLOW_STAMPS)/dru_frontend/eco.done

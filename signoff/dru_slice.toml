@@ -1,10 +1,14 @@
 include = "signoff/dru_slice.limits.toml"
 design = "designs/dru_slice.json"
 
+# the flow's results; make passes its own build folder
+[vars]
+views = "build/flow/results/asap7"
+
 [files]
-synth = "build/flow/results/asap7/dru_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dru_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/dru_slice/base/6_final.gds"
+synth = "$views/dru_slice/base/1_2_yosys.v"
+odb = "$views/dru_slice/base/6_final.odb"
+gds = "$views/dru_slice/base/6_final.gds"
 
 # Partition budgets: the partition's side of a boundary path gets 30% of the period, so
 # the outside takes 70% of the port's own clock.

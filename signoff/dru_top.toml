@@ -6,9 +6,9 @@ design = "designs/dru_top.json"
 views = "build/flow/results/asap7"
 
 [files]
-synth = "build/flow/results/asap7/dru_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dru_top/base/6_final.odb"
-gds = "build/flow/results/asap7/dru_top/base/6_final.gds"
+synth = "$views/dru_top/base/1_2_yosys.v"
+odb = "$views/dru_top/base/6_final.odb"
+gds = "$views/dru_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

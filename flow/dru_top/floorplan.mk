@@ -46,3 +46,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # spine (188 um, 37 fF) in the same database; grt_pre.tcl passes the flag to its own
 # incremental rounds too.
 export ENABLE_RESISTANCE_AWARE = 1
+
+# repair margins
+# The repair after global routing left u_slice2/fill_ready +0.2 ps on the routes'
+# estimate, and the routed path missed by 129 ps (runs/route_dru_top_3.rst), of which the
+# clock balance (clock_balance.tcl) accounts for about 110 ps. The margin covers part of
+# the rest; the sign-off ECO (eco.tcl) repairs what the routed parasitics still show.
+export SETUP_SLACK_MARGIN = 40

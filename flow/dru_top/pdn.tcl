@@ -36,7 +36,10 @@ foreach edge [lsort -integer -index 0 $edges] {
 # (runs/route_dru_top_1.rst). The slices' signal pins stand on M5 along the spine edges at
 # slice x = 2.1 to 104.3 um, so the straps take the gaps between pin groups and the pinless
 # stretch beyond; the blocks' M5 obstruction cuts each strap to the spine's height.
-set spine_straps {45.0 52.3 70.3 78.3 89.5 110.0 120.8 131.6 142.4 153.2 164.0 174.8 185.6}
+# The three westmost take the gaps between the ring, scan and reset pins (slice x = 2.3
+# to 8.6 um): with straps only from 45 um, the fill router's registers between them
+# dropped 5.0% (runs/route_dru_top_3.rst).
+set spine_straps {3.18 5.82 7.93 45.0 52.3 70.3 78.3 89.5 110.0 120.8 131.6 142.4 153.2 164.0 174.8 185.6}
 foreach name {u_slice0 u_slice2} {
   set column_x [ord::dbu_to_microns [expr {[[[$block findInst $name] getBBox] xMin] - [$core xMin]}]]
   foreach x $spine_straps {
