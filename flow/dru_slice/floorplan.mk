@@ -11,6 +11,13 @@ export PDN_TCL = $(FLOW_DIR)/dru_slice/pdn.tcl
 export MAX_ROUTING_LAYER = M5
 export UTILIZATION_TARGET = 52
 
+# pins
+# The fill and coefficient pins stood packed from 8.6 to 44 um, so the top's M5 power
+# straps could not cross the spine there, and the fill router's registers beside them
+# dropped 5.0% (runs/route_dru_top_3.rst). Four 2 um gaps in that run take the top's
+# straps (flow/dru_top/pdn.tcl).
+export PLACE_PINS_ARGS = -exclude bottom:16-18 -exclude bottom:24-26 -exclude bottom:32-34 -exclude bottom:40-42
+
 # placement
 # At 0.66 the placer packed the accumulators, the scaling and the result buffers into the
 # south-east corner by the result pins, where global routing overflowed by 20,000 tracks in
