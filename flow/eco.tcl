@@ -22,6 +22,8 @@ read_db $base_dir/6_0_routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# the platform's layer resistance and capacitance, for the wires of new and moved cells
+source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $base_dir/6_0_routed.spef
 }
