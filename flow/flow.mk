@@ -60,6 +60,12 @@ endef
 .PHONY: flow-digests
 flow-digests:
 
+# The levels whose routed layout gets the sign-off ECO. On the top's run 5 its incremental
+# detailed route ended with 11,591 violations, 2,449 of them on the 616 nets that it had
+# rerouted, and setup at -255 ps where the flow's finish read -79 ps
+# (runs/route_dru_top_4.rst), so the top keeps its flow finish until the ECO routes it clean.
+FLOW_ECO_LEVELS = dru_slice dru_frontend
+
 # per-level rules
 define FLOW_LEVEL_RULES
 $(FLOW_STAMPS)/$(1)/synth.sha: flow-digests $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_STAMPS)/$(p)/abstract.done))
@@ -126,14 +132,19 @@ $(FLOW_STAMPS)/$(1)/final.done: $(FLOW_STAMPS)/$(1)/final.sha $(FLOW_STAMPS)/$(1
 # base. ORFS's do-finish would copy 5_route.odb over the ECO's 6_1_fill.odb, so the report
 # and GDS steps run on their own. The result then becomes the level's 6_final in base,
 # from which its views, its sign-off and the top are built; the flow's own finish stays
-# in base as 6_0_routed, which the ECO reads.
+# in base as 6_0_routed, which the ECO reads. A level outside FLOW_ECO_LEVELS keeps the
+# flow's finish as its 6_final.
 $(FLOW_STAMPS)/$(1)/eco.done: $(FLOW_STAMPS)/$(1)/eco.sha $(FLOW_STAMPS)/$(1)/final.done
+ifeq ($(filter $(1),$(FLOW_ECO_LEVELS)),)
+	@echo "flow: $(1) has no sign-off ECO (FLOW_ECO_LEVELS); its 6_final is the flow's finish"
+else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
 	$(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc
 	for x in odb def gds v spef sdc; do \
 	  cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.$$$$x $(call FLOW_RESULTS,$(1))/6_final.$$$$x; done
+endif
 	touch $$@
 
 $(FLOW_STAMPS)/$(1)/report.done: $(FLOW_STAMPS)/$(1)/report.sha $(FLOW_STAMPS)/$(1)/place.done

@@ -33,16 +33,52 @@ foreach edge [lsort -integer -index 0 $edges] {
 }
 # M5 straps across the spine, in each slice column: its rails reached straps only at the
 # upright channels, up to 100 um away, and the first routed top dropped 63% on VDD there
-# (runs/route_dru_top_1.rst). The slices' signal pins stand on M5 along the spine edges at
-# slice x = 2.1 to 104.3 um, so the straps take the gaps between pin groups and the pinless
-# stretch beyond; the blocks' M5 obstruction cuts each strap to the spine's height.
-# The three westmost take the gaps between the ring, scan and reset pins (slice x = 2.3
-# to 8.6 um): with straps only from 45 um, the fill router's registers between them
-# dropped 5.0% (runs/route_dru_top_3.rst).
-set spine_straps {3.18 5.82 7.93 45.0 52.3 70.3 78.3 89.5 110.0 120.8 131.6 142.4 153.2 164.0 174.8 185.6}
+# (runs/route_dru_top_1.rst). The slices' signal pins stand on M5 along the spine edge, so
+# a strap pair takes the middle of each gap of at least 1.4 um between them, and a longer
+# gap one every 10.8 um; the blocks' M5 obstruction cuts each strap to the spine's height.
+# The gaps come from the slice's abstract, whose pins leave four of them in the fill and
+# coefficient run (flow/dru_slice/floorplan.mk): with straps only from 45 um, the fill
+# router's registers there dropped 5.0% (runs/route_dru_top_3.rst).
+proc ::spine_strap_offsets { master } {
+  set spans {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [[$box getTechLayer] getName] == "M5" && [$box yMin] == 0 } {
+          lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+        }
+      }
+    }
+  }
+  if { [llength $spans] == 0 } {
+    utl::error FLW 781 "[$master getName] has no M5 pins on its south edge."
+  }
+  lappend spans [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getWidth]]]
+  set offsets {}
+  set reach 0.0
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span left right
+    set gap [expr {$left - $reach}]
+    if { $gap >= 1.4 } {
+      set count [expr {int(($gap - 1.4) / 10.8) + 1}]
+      set step [expr {$gap / $count}]
+      for { set i 0 } { $i < $count } { incr i } {
+        lappend offsets [expr {$reach + $step * ($i + 0.5)}]
+      }
+    }
+    set reach [expr {max($reach, $right)}]
+  }
+  return $offsets
+}
 foreach name {u_slice0 u_slice2} {
-  set column_x [ord::dbu_to_microns [expr {[[[$block findInst $name] getBBox] xMin] - [$core xMin]}]]
-  foreach x $spine_straps {
+  set inst [$block findInst $name]
+  set column_x [ord::dbu_to_microns [expr {[[$inst getBBox] xMin] - [$core xMin]}]]
+  set offsets [::spine_strap_offsets [$inst getMaster]]
+  utl::info FLW 782 "$name: [llength $offsets] spine straps at slice x [join [lmap x $offsets {format %.2f $x}] {, }] um"
+  foreach x $offsets {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 10.8 \
       -offset [expr {$column_x + $x - 0.168}] -number_of_straps 1
   }
