@@ -32,3 +32,8 @@ grt_dru_top_3,dru_top,grt (stopped in repair),-411.4,n/a,n/a,0,n/a,n/a,n/a,52df2
 eco_dru_frontend_1,dru_frontend,signoff (ECO installed as final; SIGNOFF PASS),0.3,0.0,5.7,0,0,6178.9,n/a,6a13eca
 grt_dru_top_4,dru_top,grt after repair (resistance-aware),0.2,n/a,11.0,0,n/a,n/a,n/a,6bba765
 route_dru_top_4,dru_top,signoff,-129.1,-21857.1,-2.1,0,0,2318.6,16552,3334240
+grt_dru_top_5,dru_top,grt after repair (balance to the partitions' registers),-58.5,-1331.9,6.1,0,n/a,n/a,n/a,f07a834
+route_dru_top_5,dru_top,signoff (first top by make; flow finish),-79.2,-2268.8,-8.6,0,0,2380.8,17253,f07a834
+eco_dru_top_5,dru_top,ECO (not installed),-255.3,n/a,-19.8,n/a,11591,n/a,n/a,97a4616
+route_dru_frontend_2,dru_frontend,ECO installed (rebuild by make),4.4,n/a,10.2,0,9,n/a,n/a,97a4616
+route_dru_slice_2,dru_slice,flow finish (rebuild by make; ECO routing),-68.0,n/a,5.6,0,0,n/a,n/a,97a4616

@@ -4,19 +4,19 @@ dru_frontend,bench_lanes,2
 dru_frontend,bench_peak_cycles_per_query,256
 dru_frontend,bench_sustained_cycles_per_query,256
 dru_frontend,bench_window_load_cycles,2299
-dru_frontend,cell_area_um2,6178.95
+dru_frontend,cell_area_um2,6182.84
 dru_frontend,core_area_um2,9597.49
 dru_frontend,die_area_um2,10164
 dru_frontend,excepted_endpoints,1080
 dru_frontend,exceptions,10
-dru_frontend,hold_slack_ns,0.005719
+dru_frontend,hold_slack_ns,0.010186
 dru_frontend,max_delays_ns,10.909
 dru_frontend,period_ns,0.909
-dru_frontend,power_mw,6.95263
-dru_frontend,setup_slack_ns,0.000328
+dru_frontend,power_mw,6.95129
+dru_frontend,setup_slack_ns,0.004034
 dru_frontend,synth_cells,31087
 dru_frontend,timed_endpoints,32832
-dru_frontend,wire_length_um,186931
+dru_frontend,wire_length_um,186923
 dru_slice,bench_head_latency_max,156
 dru_slice,bench_lanes,2
 dru_slice,bench_peak_cycles_per_query,256
@@ -40,19 +40,19 @@ dru_top,bench_lanes,2
 dru_top,bench_peak_cycles_per_query,256
 dru_top,bench_sustained_cycles_per_query,256
 dru_top,bench_window_load_cycles,2299
-dru_top,cell_area_um2,2318.6
+dru_top,cell_area_um2,2380.8
 dru_top,core_area_um2,97836.3
 dru_top,die_area_um2,99311.9
 dru_top,excepted_endpoints,624
 dru_top,exceptions,18
 dru_top,head_latency_cycles_x_lanes,312
-dru_top,hold_slack_ns,-0.002134
+dru_top,hold_slack_ns,-0.008566
 dru_top,max_delays_ns,10.909
 dru_top,peak_query_cycles_x_lanes,512
 dru_top,period_ns,0.909
-dru_top,power_mw,439.914
-dru_top,setup_slack_ns,-0.129072
+dru_top,power_mw,440.066
+dru_top,setup_slack_ns,-0.079181
 dru_top,sustained_query_cycles_x_lanes,512
 dru_top,synth_cells,9491
 dru_top,timed_endpoints,12090
-dru_top,wire_length_um,289924
+dru_top,wire_length_um,289998
