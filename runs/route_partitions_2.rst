@@ -35,8 +35,9 @@ The front end's ECO (``flow/eco.tcl``)::
 
 The slice's ECO freed the 542 SRAM nets that the repair after global routing holds and
 repaired to SS setup +5.1 ps, FF hold +11.0 ps and 19 transitions (431 cells added, 314
-resized, 1,401 nets to reroute); its detailed route was still running when this record
-was written, so the slice has no sign-off run at this commit.
+resized, 1,401 nets to reroute). Its detailed route counted 19,289 violations after the
+first pass, as the top's had (25,884), and was still running when this record was
+written, so the slice has no sign-off run at this commit.
 
 Front end sign-off
 ------------------
