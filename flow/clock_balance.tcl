@@ -4,11 +4,15 @@
 # partition's clock pin on a buffer of its own (clk_pin_INSTANCE). Here, with the built
 # tree read back and the clocks propagated, each of these heads gets an arrival at FF:
 # the mean latency of the registers below a tap, and for a partition the arrival at its
-# pin plus the insertion of its registers, the max_clock_tree_path of its clk pin in its
-# view. The min_clock_tree_path is the slice's SRAM branch, which no top path reaches:
+# pin plus the insertion of its registers, read from the clock tree paths of its clk pin
+# in its view (min_clock_tree_path to max_clock_tree_path). The min_clock_tree_path is the slice's SRAM branch, which no top path reaches:
 # balanced to the middle of the two, the top's registers captured 171 ps before the
 # slice's registers launched, and u_slice2/fill_ready missed setup by 129 ps
-# (runs/route_dru_top_3.rst). Every head that is early
+# (runs/route_dru_top_3.rst), so the slice counts at its max. The front end's window is
+# all registers (136 to 188 ps at FF): counted at its max, its earliest launches met the
+# top's registers late enough that 2,339 hold buffers went onto its paths into the top
+# (runs/route_dru_top_4.rst), so it counts at the window's middle
+# (FLOW_CLOCK_BALANCE_POINT in flow/dru_top/floorplan.mk). Every head that is early
 # against the latest gets delay buffers in front of it, a few at a time, until all are
 # within FLOW_CLOCK_BALANCE_PS of the latest, by the score below. Hold and setup repair follow.
 #
@@ -40,9 +44,20 @@ proc ::balance_view_insertion { master corner } {
         }
         lappend window $value
       }
-      # the views are in ps; the window is kept for the log
-      utl::info FLW 780 "$master $corner clock tree paths (ps): min [lindex $window 0], max [lindex $window 1]"
-      return [lindex $window 1]
+      # the views are in ps; FLOW_CLOCK_BALANCE_POINT names, for each partition, whether
+      # its registers count at the window's end (max) or at its middle (mid)
+      set point max
+      if { [info exists ::env(FLOW_CLOCK_BALANCE_POINT)] && [dict exists $::env(FLOW_CLOCK_BALANCE_POINT) $master] } {
+        set point [dict get $::env(FLOW_CLOCK_BALANCE_POINT) $master]
+      }
+      lassign $window low high
+      switch -- $point {
+        max { set insertion $high }
+        mid { set insertion [expr {($low + $high) / 2.0}] }
+        default { utl::error FLW 783 "FLOW_CLOCK_BALANCE_POINT gives $master the point $point (max or mid)." }
+      }
+      utl::info FLW 780 "$master $corner clock tree paths (ps): min $low, max $high; counted at $point, $insertion"
+      return $insertion
     }
   }
   utl::error FLW 762 "No $corner view for $master in [string toupper $corner]_LIB_FILES."

@@ -54,17 +54,21 @@ define flow_digest
 	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(1)) > $@.new
 	@echo "dont_use $(FLOW_DONT_USE)" >> $@.new
 	@grep -h '^set clk_period' $(FLOW_ROOT)/constraints/$(notdir $(patsubst %/,%,$(dir $@))).func.sdc >> $@.new
+	$(if $(2),@echo "$(2)" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 .PHONY: flow-digests
 flow-digests:
 
-# The levels whose routed layout gets the sign-off ECO. On the top's run 5 its incremental
-# detailed route ended with 11,591 violations, 2,449 of them on the 616 nets that it had
+# The levels whose routed layout gets the sign-off ECO: none for now. Its detailed route
+# reads every net's guides back and assigns them to tracks again over the routed wires. On
+# the top's run 5 it ended with 11,591 violations, 2,449 of them on the 616 nets that it had
 # rerouted, and setup at -255 ps where the flow's finish read -79 ps
-# (runs/route_dru_top_4.rst), so the top keeps its flow finish until the ECO routes it clean.
-FLOW_ECO_LEVELS = dru_slice dru_frontend
+# (runs/route_dru_top_4.rst); on the slice rebuilt at commit 97a4616 its first pass ended
+# with 19,289, and on the front end it left two shorts after four passes
+# (runs/route_partitions_2.rst). Each level keeps its flow finish until the ECO routes clean.
+FLOW_ECO_LEVELS =
 
 # per-level rules
 define FLOW_LEVEL_RULES
@@ -83,7 +87,7 @@ $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on,off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -137,6 +141,8 @@ $(FLOW_STAMPS)/$(1)/final.done: $(FLOW_STAMPS)/$(1)/final.sha $(FLOW_STAMPS)/$(1
 $(FLOW_STAMPS)/$(1)/eco.done: $(FLOW_STAMPS)/$(1)/eco.sha $(FLOW_STAMPS)/$(1)/final.done
 ifeq ($(filter $(1),$(FLOW_ECO_LEVELS)),)
 	@echo "flow: $(1) has no sign-off ECO (FLOW_ECO_LEVELS); its 6_final is the flow's finish"
+	for x in odb def gds v spef sdc; do \
+	  cp $(call FLOW_RESULTS,$(1))/6_0_routed.$$$$x $(call FLOW_RESULTS,$(1))/6_final.$$$$x; done
 else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
 	$(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl

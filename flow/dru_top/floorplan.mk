@@ -35,6 +35,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 # Registers cluster at most 16 to a leaf and 20 um across, within one stretch of a channel.
 export FLOW_CLOCK_TRUNK = 1
 export FLOW_CLOCK_BALANCE_PS = 30
+# where each partition's insertion is counted in its view's window (clock_balance.tcl)
+export FLOW_CLOCK_BALANCE_POINT = dru_slice max dru_frontend mid
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 \
   -sink_clustering_max_diameter 20 -macro_clustering_size 1 -macro_clustering_max_diameter 10 \
   -clk_nets "clk_tap_w_net clk_tap_column_net clk_tap_spine_west_net clk_tap_spine_east_net ring_clk"
