@@ -53,9 +53,11 @@ runs/img/dru_top_place_small.png: runs/img/dru_top_place.png
 
 # Whole sign-off of each level from its routed layout after the sign-off ECO, recorded in
 # runs/signoff.csv. The top needs both partitions' layouts and views first.
+# SIGNOFF_JOBS is the cores that one run uses, so that runs beside a flow don't overload.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_JOBS ?= 8
 $(addprefix signoff-,$(LEVELS)): signoff-%: eco-%
-	$(SIGNOFF) run signoff/$*.toml -D views=$(FLOW_BUILD)/results/asap7 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) -D views=$(FLOW_BUILD)/results/asap7 $(SIGNOFF_RECORD)
 
 signoff: $(addprefix signoff-,$(LEVELS))
 

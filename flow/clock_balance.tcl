@@ -99,8 +99,12 @@ proc ::balance_measure { } {
   set sums [dict create]
   dict for {pin corners} [dict get $all clk] {
     set name [sta::get_full_name $pin]
-    set iterm [[ord::get_db_block] findITerm $name]
-    if { $iterm == "NULL" } {
+    # The database's names escape the brackets that the timer's drop: looked up by name,
+    # no register of a bus was found, and in the top's run 6 the 264 registers of
+    # clk_tap_spine_east went unmeasured and unpadded, 325 ps early at SS
+    # (runs/route_dru_top_5.rst).
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || $iterm == "" } {
       continue
     }
     if { ![dict exists $::balance_sink_head $name] } {

@@ -2,7 +2,10 @@
 #
 # It reads the flow's own finish (base/6_0_routed) with its extracted parasitics, repairs
 # transitions, setup and hold there with the flow's margins, legalizes only the cells that
-# it added or resized, and routes their nets again incrementally.
+# it added or resized, and routes again the nets of those cells and of their neighbours.
+# Every other net keeps its wires and loses its guides, so that the router does not assign
+# it to tracks again over its own wires. The result must route without a violation, or the
+# stage fails.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -111,18 +114,104 @@ dict for {name inst} $changed {
     }
   }
 }
-puts "eco: rerouting [dict size $rerouted] nets"
+# and the signal nets of the cells within 1 um of them, whose wires can block the new and
+# moved pins: on the front end, with only the changed cells' own nets rerouted, eight
+# shorts and spacing markers against such wires stayed through ten passes. Each of these
+# nets keeps the guides of the flow's global route and is routed again from them; clock
+# nets are left as they are.
+set halo [ord::microns_to_dbu 1.0]
+set bin [ord::microns_to_dbu 5.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for { set bx [expr {[$box xMin] / $bin}] } { $bx <= [$box xMax] / $bin } { incr bx } {
+    for { set by [expr {[$box yMin] / $bin}] } { $by <= [$box yMax] / $bin } { incr by } {
+      dict lappend bins $bx,$by $inst
+    }
+  }
+}
+set neighbours 0
+dict for {name inst} $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  set near {}
+  for { set bx [expr {$x0 / $bin}] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr {$y0 / $bin}] } { $by <= $y1 / $bin } { incr by } {
+      if { [dict exists $bins $bx,$by] } {
+        foreach other [dict get $bins $bx,$by] {
+          set obox [$other getBBox]
+          if { [$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1 } {
+            lappend near $other
+          }
+        }
+      }
+    }
+  }
+  foreach other [lsort -unique $near] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+        continue
+      }
+      set key [string map {\\ {}} [$net getName]]
+      if { [dict exists $rerouted $key] } {
+        continue
+      }
+      dict set rerouted $key 1
+      incr neighbours
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+puts "eco: rerouting [dict size $rerouted] nets, $neighbours of them neighbours' nets"
 global_route -end_incremental
 
-# detailed routing
-# On the front end the router read the clock trunks' tapered pin segments back without
-# their taper, held them to the non-default rule's double spacing and raised some 640
-# markers that the base route had ended without; the widths are the default ones, so the
-# layout is unchanged, and sign-off's drc found none of them (runs/eco_dru_frontend_1.rst).
-# Its repair passes never cleared them, so the router stops after ECO_DROUTE_END_ITER
-# passes. It can also stop with DRT-1231 on a pin of a net that the ECO did not touch;
-# that net's wire is then destroyed as well and the router runs again.
-set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 3}]
+# The router assigns every net that has guides to tracks again, over the wires it already
+# has: with all guides kept, the slice's first pass ended with 19,289 markers and the
+# top's with 25,884. The untouched nets therefore lose their guides; they are kept here
+# for a net that DRT-1231 below adds.
+set kept_guides {}
+set cleared 0
+foreach net [$block getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  if { [dict exists $rerouted $name] } { continue }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  if { [llength $guides] } {
+    dict set kept_guides $name $guides
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco: guides cleared on $cleared untouched nets"
+
+# The clock nets' non-default rule (double spacing) is lifted for the route and set again
+# after it. Read back from the database, the clock wires' tapered pin segments are held to
+# the rule's spacing: on the front end some 500 of the first pass's markers were these,
+# which the base route had not counted and no repair pass cleared. The rule changes no
+# width, so the clock wires stay as they are.
+set ndr_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" } {
+    lappend ndr_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: non-default rule lifted from [llength $ndr_nets] nets for the route"
+
+# detailed routing, until it is clean or ECO_DROUTE_END_ITER passes have run. It can stop
+# with DRT-1231 on a pin of a net that the ECO did not touch; that net's wire is then
+# destroyed as well, its guides come back, and the router runs again.
+set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 20}]
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 while { true } {
   utl::teeStringBegin
@@ -140,8 +229,21 @@ while { true } {
     error "eco: DRT-1231 again on $pin_name, whose net [$net getName] has no wire left"
   }
   puts "eco: DRT-1231 on $pin_name, rerouting [$net getName]"
+  set name [string map {\\ {}} [$net getName]]
+  if { [dict exists $kept_guides $name] } {
+    foreach guide [dict get $kept_guides $name] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    dict unset kept_guides $name
+  }
   odb::dbWire_destroy $wire
   dict set rerouted [string map {\\ {}} [$net getName]] 1
+}
+
+foreach pair $ndr_nets {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
 }
 
 # violations on the rerouted nets
@@ -160,7 +262,11 @@ if { [file exists $drc_report] } {
     }
   }
 }
-puts "eco: [drt::detailed_route_num_drvs] DRT violations, $own of them on the [dict size $rerouted] rerouted nets"
+set drvs [drt::detailed_route_num_drvs]
+puts "eco: $drvs DRT violations, $own of them on the [dict size $rerouted] rerouted nets"
+if { $drvs > 0 } {
+  error "eco: the route ended with $drvs violations ($drc_report)"
+}
 if { ![design_is_routed] } {
   error "eco: nets left unrouted"
 }
