@@ -37,3 +37,8 @@ route_dru_top_5,dru_top,signoff (first top by make; flow finish),-79.2,-2268.8,-
 eco_dru_top_5,dru_top,ECO (not installed),-255.3,n/a,-19.8,n/a,11591,n/a,n/a,97a4616
 route_dru_frontend_2,dru_frontend,ECO installed (rebuild by make),4.4,n/a,10.2,0,9,n/a,n/a,97a4616
 route_dru_slice_2,dru_slice,flow finish (rebuild by make; ECO routing),-68.0,n/a,5.6,0,0,n/a,n/a,97a4616
+route_dru_frontend_3,dru_frontend,signoff (flow finish; no ECO),0.5,0.0,6.4,0,0,6178.3,35307,2830f8e
+route_dru_slice_3,dru_slice,signoff (flow finish; no ECO),-68.0,-1259.3,-3.3,0,0,6590.5,42016,2830f8e
+eco_dru_frontend_trial_c,dru_frontend,ECO trial C (not installed; runs/eco_route_1.rst),0.7,n/a,10.9,n/a,0,n/a,n/a,2b62dee
+grt_dru_top_6,dru_top,grt after repair (balance missed bus registers),-304.8,-3419.8,n/a,0,n/a,n/a,n/a,2830f8e
+route_dru_top_6,dru_top,signoff (flow finish),-267.8,-67430.0,-22.4,0,0,2593.5,19375,2830f8e

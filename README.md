@@ -14,16 +14,15 @@ synthesis showed to be nearest the planned cell counts.
 
 ## Targets and results
 
-The front end's figures come from its layout of record, routed at commit 23e870e with
-the sign-off ECO of `runs/eco_dru_frontend_1.rst` installed (commit 6a13eca); the slice's
-from commit f88ee30; the top's from its fifth run, the first built end to end by `make`
-(flow of commit f07a834, `runs/route_dru_top_4.rst`), which places those two partitions.
-Each was followed by a whole `signoff run`, recorded in `runs/signoff.csv`. Both
-partitions were rebuilt by `make` at commit 97a4616 (`runs/route_partitions_2.rst`): the
-front end's rebuild fails lvs on two shorts that its ECO's route left, and the slice's
-has no sign-off run yet. The bench figures are from
-`signoff run signoff/dru_top.toml --only bench` on commit e59cb27. SRAM timing and power
-rest on the macro's typical-only model and are estimates.
+Every level below was built by `make` in one build folder at commit 2830f8e, each at its
+own fixed thread count: the slice and the front end from their routing of commit 97a4616
+(`runs/route_partitions_2.rst`), with no sign-off ECO at any level
+(`runs/route_partitions_3.rst`), and the top's run 6 on the views of those two
+(`runs/route_dru_top_5.rst`). Each level's figures come from a whole `signoff run` on its
+`6_final`, recorded in `runs/signoff.csv`; flat timing, scan shift, B0 and SLVT share
+come from our own scripts on the same databases. The bench figures are from
+`signoff run signoff/dru_top.toml --only bench` on commit e59cb27 and again in each of
+these runs. SRAM timing and power rest on the macro's typical-only model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -31,24 +30,30 @@ rest on the macro's typical-only model and are estimates.
 | peak cycles per query | 512 / lanes = 256 | 256 | met (bench `peak`) |
 | sustained cycles per query | at most 576 / lanes = 288 | 256 | met (bench `sustained`) |
 | head latency | at most 384 / lanes = 192 cycles | 156 | met (bench `peak`) |
-| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +0.3 ps; slice -37.5 ps (86 endpoints); top run 5 -79.2 ps (88 endpoints, `u_slice3/fill_ready` into the fill router) | front end met; slice and top open |
-| hold at FF, 5 ps | no violation | front end +5.7 ps; slice met; top run 5 -8.6 ps (12 endpoints, `fill_tdata` into the port skid) | partitions met; top open |
-| transition | at most 160 ps | front end met; slice 305 ps, 242 pins; top run 5 239.4 ps, 61 pins at SS | front end met; slice and top open |
-| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | top within both (`clocks` passes) | met |
-| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | front end and slice: drc, lvs and ir pass; top run 5: drc and lvs pass, 3.7% drop on VDD and 4.1% on VSS | partitions met; top open |
-| flat timing across the hierarchy | no violation | top run 5: setup -73.3 ps at SS (412 endpoints), hold -25.1 ps at FF (`fill_tdata` into the port skid) (`scripts/flat_timing.tcl`) | open |
+| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +0.5 ps; slice -68.0 ps (120 endpoints, the divider); top run 6 -267.8 ps (342 endpoints, into the result merge's skid) and recovery -110.4 ps (`rst_n` into the reset synchronizer) | front end met; slice and top open |
+| hold at FF, 5 ps | no violation | front end +6.4 ps; slice -3.3 ps (4 endpoints, `fill_data`); top run 6 -22.4 ps (75 endpoints, `fill_tdata` into the port skid) | front end met; slice and top open |
+| transition | at most 160 ps | front end 160 ps at one output (`coef_data[31]`); slice 230 pins at SS, worst 335.1 ps (SRAM clock branch); top run 6 102 pins at SS, worst 605 ps (`scan_out[3]`) | open at every level |
+| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end met; slice 311.2 ps at 2 clock pins; top run 6 port skew 324.8 ps at SS (791 of 1,100 port registers; the balance missed every bus register, fixed after the run) | front end met; slice and top open |
+| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR 0.24% front end, 0.64% slice, top run 6 2.46% on VDD and 2.41% on VSS (at `u_slice2`) | top's IR open |
+| flat timing across the hierarchy | no violation | top run 6: setup -267.8 ps at SS (750 endpoints), hold -55.6 ps at FF and -102.1 ps at SS (`fill_tdata` into the port skid) (`scripts/flat_timing.tcl`) | open |
+| scan shift through every chain | every chain at every level | PASS at the slice, the front end and the top of run 6 with both partitions (`scripts/scan_shift.py`) | met |
 | coverage | 90% of lines and branches | 100% at every level | met |
-| mutants | `signoff` mutant check | passes at every level (`runs/mutants_1.rst`) | met |
-| cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,164, front end 31,087, top 9,491 | over plan |
-| SLVT share | at most 32% per level | placement: slice 5.3%, front end 9.1%, top 13.6% (runs `place_*_6`, `place_dru_top_7`) | met |
+| mutants | `signoff` mutant check | passes at every level | met |
+| cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 35,623, front end 31,087, top 9,491 | over plan |
+| SLVT share | at most 32% per level | routed: slice 6.0%, front end 10.9%, top 23.2% (`scripts/check_slvt.tcl` on `6_final`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end 0.07% and 0 um2; slice 0.50% and 1.6 um2; top run 5 1.26% and 0.22% of area; 120 ps transition and moves missed at every level, setup at the slice and the top | open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end 0.07%, 0 um2; slice 0.61%, 0.02% of area; top run 6 1.34%, 0.47%; the move and the 120 ps transition missed at every level, setup at the slice and the top (`scripts/b0_measure.tcl`) | open |
 
 ## Status
 
-The front end's layout of record is signed off: the whole `signoff run` on its installed
-ECO (commit d34bd28) gives `SIGNOFF PASS dru_frontend`. Its rebuild at the current flow is
-not (two shorts), and the slice and the top are not signed off.
+No level is signed off at this commit. The front end's whole sign-off run reads
+`SIGNOFF OPEN dru_frontend` on one output at the transition limit, the slice's
+`SIGNOFF OPEN dru_slice` on setup, clock-pin slew and transitions, and the top's `SIGNOFF FAIL dru_top` on
+port skew (`clocks`, listed in `signoff/pending` after the run), with setup, hold,
+transitions, IR drop and the partitions' verdicts open.
+An earlier front end (commit d34bd28, with a sign-off ECO checked by hand) gave
+`SIGNOFF PASS dru_frontend` (`runs/eco_dru_frontend_1.rst`); its rebuild by `make` is the
+one above.
 
 RTL freeze: the RTL is frozen at commit ad2476a, whose last change (enable registers in
 place of two clock gates in the slice) answered the slice's first tree
@@ -61,23 +66,27 @@ Closed: the specification, the review table, the full RTL with 64 SRAMs, the sys
 testbench and reference model (eleven runs, 100% line and branch coverage at every
 level), the mutant check at every level, the four-state Icarus check, constraints by
 mode, scan chains stitched by location at every level with our own chain check, the
-scan shift simulation passing at every level, GDS of every level, and a whole sign-off
-run of each. The top's own clock trunk, balanced against the partitions' views on
-placement and again on global-routing parasitics, meets port skew and clock-pin slew;
-its equivalence, RTL, macro, DRC and LVS checks pass. Every level now builds by `make`,
-each at a thread count of its own, and ends in a sign-off ECO stage (`flow/eco.tcl`).
+scan shift simulation passing at every level, and every level built by `make` to GDS with
+a whole sign-off run, at fixed thread counts. DRC, LVS, routing, equivalence, the bench
+and the gate-level simulation pass at every level.
 
-Open, each listed in `signoff/pending` with its figure: the slice's setup (37.5 ps in its
-divider) and transition misses (its SRAM clock branch and pins) on the layout of record,
-and a sign-off run of its rebuild; the rebuilt front end's two shorts; the top's setup on
-the path from each east slice's `fill_ready` across the spine into the fill router, its
-hold on the fill port's skid, 61 pins over 160 ps, the IR drop at the spine's west end
-(3.7% against 2%); the B0 size at every level; and flat timing. The top's own ECO is
-switched off (`FLOW_ECO_LEVELS` in `flow/flow.mk`): on run 5 its incremental route left
-2,449 violations on the nets that it rerouted. Run 5 places the partitions of record,
-taken as built, and the spine straps that `flow/dru_top/pdn.tcl` now finds from the
-rebuilt slice's pin gaps have not been routed, so a top rebuilt from this commit will
-differ from run 5.
+Open, each listed in `signoff/pending` with its figure: the slice's divider (setup), its
+SRAM clock branch and SRAM pins (transitions) and one clock leaf that spans six SRAMs'
+bank registers; the front end's `coef_data[31]` at the limit; the top's balance, which
+measured only 15 of its 1,877 registers and left the result merge's port registers
+325 ps early (the cause of most of its setup and skew misses and of 3,902 hold buffers
+before routing), its reset recovery, the fill port's hold, the IR drop at `u_slice2`
+(2.46% against 2%, down from 3.7% with the spine straps that `flow/dru_top/pdn.tcl` now
+places in the slice's pin gaps), and its transitions; flat timing; and the B0 size at
+every level.
+
+The sign-off ECO (`flow/eco.tcl`) is switched off at every level (`FLOW_ECO_LEVELS` in
+`flow/flow.mk`), since its earlier route left shorts. Rewritten to reroute only the
+changed cells' and their neighbours' nets, it routed the front end clean in 26 minutes
+(`runs/eco_route_1.rst`), but it has not been run on the slice to the end or on the top,
+and no layout of record went through it. The balance's fix (`flow/clock_balance.tcl`,
+registers taken from the timer's pins) came after run 6 and has not been run through the
+flow, so a top rebuilt from this commit will differ from run 6.
 
 ## Layout of the repository
 
