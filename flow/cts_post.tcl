@@ -54,6 +54,40 @@ dict for {root drivers} $leaves {
 }
 utl::info FLW 734 "$moved outlying clock sinks moved to a nearer leaf."
 
+# SRAM lead
+# The SRAMs clock at least 55 ps ahead of the bank registers at FF (the specification), so
+# that hold on their inputs needs no buffers. Their branch leaves the clk port directly,
+# two buffers deep, and the register tree is eight deep; on the slice of commit 7f3df7d the
+# branch still led the earliest bank register by only 27.6 ps at FF. FLOW_SRAM_LEAD_BUFFERS
+# BUFx12f in a chain now stand between the clk port and the register tree's roots: two
+# gave 68.6 ps at FF and 136.0 ps at SS on that slice's placement (scripts/sram_lead.tcl).
+set lead_buffers 0
+if { [info exists ::env(FLOW_SRAM_LEAD_BUFFERS)] && [llength $::cts_srams] > 0 } {
+  set lead_buffers $::env(FLOW_SRAM_LEAD_BUFFERS)
+}
+if { $lead_buffers > 0 } {
+  set port_net [[$block findBTerm clk] getNet]
+  set loads [$port_net getITerms]
+  lassign [[[lindex $loads 0] getInst] getLocation] lead_x lead_y
+  set lead_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set upstream $port_net
+  for { set i 0 } { $i < $lead_buffers } { incr i } {
+    set buffer [odb::dbInst_create $block $lead_master sram_lead_buf_$i]
+    set net [odb::dbNet_create $block sram_lead_$i]
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $lead_x $lead_y
+    $buffer setPlacementStatus PLACED
+    $net setSigType CLOCK
+    set upstream $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  utl::info FLW 735 "$lead_buffers buffers between the clk port and [llength $loads] tree roots."
+}
+
 # SRAM branch
 # The SRAMs clock ahead of the bank registers, which the specification asks for (at least
 # 55 ps at FF), so their clock leaves the clk port ahead of the tree's root. A BUFx24 under

@@ -101,7 +101,8 @@ report_worst_slack -min
 # The SRAM nets run up to 41 um along the pin channels, where there are no rows. The
 # repair after global routing buffered some of them in the channels or over the macros,
 # and detailed placement then failed on those buffers (DPL-0036 on nine wire buffers), so
-# the later repairs leave every net of an SRAM pin as it is now.
+# the later repairs leave every net of an SRAM pin as it is now. The inputs' nets are held
+# from the placement repair on, with their drivers under the pins (resize_pre.tcl).
 set sram_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [string match fakeram7_* [[$inst getMaster] getName]] } {

@@ -76,7 +76,7 @@ module dru_slice (
   logic                  fence_wait;
 
   logic [15:0]           write_a;
-  logic [3:0]            write_macro_a;
+  logic [15:0]           write_select_a;
   logic [7:0]            write_address_a;
   logic [31:0]           write_data_a;
   logic [15:0]           write_b;
@@ -202,7 +202,7 @@ module dru_slice (
     .fill_ready      (fill_ready),
     .level_busy      (level_busy),
     .write_a         (write_a),
-    .write_macro_a   (write_macro_a),
+    .write_select_a  (write_select_a),
     .write_address_a (write_address_a),
     .write_data_a    (write_data_a),
     .write_b         (write_b),
@@ -218,7 +218,7 @@ module dru_slice (
     .read_enable     (read_enable),
     .read_address    (read_address),
     .write_a         (write_a),
-    .write_macro_a   (write_macro_a),
+    .write_select_a  (write_select_a),
     .write_address_a (write_address_a),
     .write_data_a    (write_data_a),
     .write_b         (write_b),

@@ -6,7 +6,7 @@ module dru_slice_banks (
   input  logic [127:0] read_address,
 
   input  logic [15:0]  write_a,
-  input  logic [3:0]   write_macro_a,
+  input  logic [15:0]  write_select_a,
   input  logic [7:0]   write_address_a,
   input  logic [31:0]  write_data_a,
   input  logic [15:0]  write_b,
@@ -19,7 +19,8 @@ module dru_slice_banks (
   // Macro m holds level m/4 at parity m%4. Its input flops drive the macro pins directly,
   // and the scheduler never reads and writes one macro in the same cycle. The fill engine
   // never writes one macro from both of its beats, so the write data and address pick
-  // beat a by macro number alone, which keeps the go decisions off the mux selects.
+  // beat a by macro number alone (write_select_a, one-hot from the fill engine), which
+  // keeps the go decisions off the mux selects.
   generate
     for (genvar m = 0; m < 16; m++) begin : g_macro
       logic        ce;
@@ -32,7 +33,7 @@ module dru_slice_banks (
         we <= write_a[m] | write_b[m];
         if (read_enable[m]) begin
           addr <= read_address[8*m +: 8];
-        end else if (write_macro_a == 4'(m)) begin
+        end else if (write_select_a[m]) begin
           addr <= write_address_a;
         end else begin
           addr <= write_address_b;
@@ -43,7 +44,7 @@ module dru_slice_banks (
       // clock tree, and its enable would lose the gated branch's insertion delay.
       always_ff @(posedge clk) begin
         if (write_a[m] | write_b[m]) begin
-          wdata <= (write_macro_a == 4'(m)) ? write_data_a : write_data_b;
+          wdata <= write_select_a[m] ? write_data_a : write_data_b;
         end
       end
 

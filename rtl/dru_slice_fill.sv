@@ -17,7 +17,7 @@ module dru_slice_fill (
   input  logic [3:0]   level_busy,
 
   output logic [15:0]  write_a,
-  output logic [3:0]   write_macro_a,
+  output logic [15:0]  write_select_a,
   output logic [7:0]   write_address_a,
   output logic [31:0]  write_data_a,
   output logic [15:0]  write_b,
@@ -34,15 +34,15 @@ module dru_slice_fill (
   logic [3:0]   beat_word [0:3];
   logic [31:0]  beat_next_word [0:3];
   logic [1:0]   buffer_write;
-  logic [1:0]   buffer_read;
+  logic [3:0]   read_a;
+  logic [3:0]   read_b;
+  logic [15:0]  beat_macro [0:3];
   logic [2:0]   buffer_count;
   logic [2:0]   count_next;
   logic         accept;
   logic         accepted;
   logic         fill_blocked;
 
-  logic [1:0]   entry_a;
-  logic [1:0]   entry_b;
   logic         valid_a;
   logic         valid_b;
   logic [8:0]   position_a;
@@ -80,6 +80,8 @@ module dru_slice_fill (
 
       assign beat_data[entry] = data;
       assign beat_position[entry] = position;
+      // the entry's macro, one-hot, decoded from the held position
+      assign beat_macro[entry] = 16'd1 << {position[7:6], position[3], position[0]};
     end
   endgenerate
 
@@ -99,7 +101,8 @@ module dru_slice_fill (
     if (reset) begin
       accepted <= 1'b0;
       buffer_write <= 2'd0;
-      buffer_read <= 2'd0;
+      read_a <= 4'b0001;
+      read_b <= 4'b0010;
       buffer_count <= 3'd0;
       fill_blocked <= 1'b1;
     end else begin
@@ -108,7 +111,8 @@ module dru_slice_fill (
         buffer_write <= buffer_write + 2'd1;
       end
       if (retire) begin
-        buffer_read <= buffer_read + 2'd1;
+        read_a <= {read_a[2:0], read_a[3]};
+        read_b <= {read_b[2:0], read_b[3]};
       end
       buffer_count <= count_next;
       fill_blocked <= accept | count_next[2];
@@ -116,14 +120,34 @@ module dru_slice_fill (
   end
 
   // two oldest beats
-  assign entry_a = buffer_read;
-  assign entry_b = buffer_read + 2'd1;
+  // The read pointer is one-hot (read_a marks the oldest entry, read_b the one after it)
+  // and picks the entries by AND-OR selects: on the slice of commit 7f3df7d the decode of
+  // a binary pointer in front of the word mux took 0.44 ns of the path into the bank
+  // registers' write data, which missed setup by 20 ps at SS.
   assign valid_a = buffer_count != 3'd0;
   assign valid_b = buffer_count[2] | buffer_count[1];
-  assign position_a = beat_position[entry_a];
-  assign position_b = beat_position[entry_b];
-  assign word_a = beat_word[entry_a];
-  assign word_b = beat_word[entry_b];
+
+  logic [31:0] data_a;
+  logic [31:0] data_b;
+  logic [15:0] select_a;
+  always_comb begin
+    position_a = 9'd0;
+    position_b = 9'd0;
+    word_a = 4'd0;
+    word_b = 4'd0;
+    data_a = 32'd0;
+    data_b = 32'd0;
+    select_a = 16'd0;
+    for (int entry = 0; entry < 4; entry++) begin
+      position_a |= {9{read_a[entry]}} & beat_position[entry];
+      position_b |= {9{read_b[entry]}} & beat_position[entry];
+      word_a |= {4{read_a[entry]}} & beat_word[entry];
+      word_b |= {4{read_b[entry]}} & beat_word[entry];
+      data_a |= {32{read_a[entry]}} & beat_next_word[entry];
+      data_b |= {32{read_b[entry]}} & beat_next_word[entry];
+      select_a |= {16{read_a[entry]}} & beat_macro[entry];
+    end
+  end
 
   // position {head[2], level, y, x}; the macro is {level, y[0], x[0]}
   assign macro_a = {position_a[7:6], position_a[3], position_a[0]};
@@ -134,11 +158,11 @@ module dru_slice_fill (
 
   assign write_a = go_a ? 16'd1 << macro_a : 16'd0;
   assign write_b = go_b ? 16'd1 << macro_b : 16'd0;
-  assign write_macro_a = macro_a;
+  assign write_select_a = select_a;
   assign write_address_a = {position_a[8], position_a[5:4], position_a[2:1], word_a[2:0]};
   assign write_address_b = {position_b[8], position_b[5:4], position_b[2:1], word_b[2:0]};
-  assign write_data_a = beat_next_word[entry_a];
-  assign write_data_b = beat_next_word[entry_b];
+  assign write_data_a = data_a;
+  assign write_data_b = data_b;
 
   // The oldest beat retires with its last word, or at once if it finished while second.
   assign retire = valid_a & (word_a[3] | (go_a & (word_a[2:0] == 3'd7)));
@@ -148,7 +172,7 @@ module dru_slice_fill (
     for (int entry = 0; entry < 4; entry++) begin
       if (accepted & (buffer_write == 2'(entry))) begin
         beat_word[entry] <= 4'd0;
-      end else if ((go_a & (entry_a == 2'(entry))) | (go_b & (entry_b == 2'(entry)))) begin
+      end else if ((go_a & read_a[entry]) | (go_b & read_b[entry])) begin
         beat_word[entry] <= beat_word[entry] + 4'd1;
       end
     end

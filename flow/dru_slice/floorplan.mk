@@ -29,3 +29,7 @@ export PLACE_DENSITY = 0.56
 # pins on the macro edges. The flow goes on to detailed routing with what overflow is left
 # after ten rounds, and the router's own count decides.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# clock tree: two BUFx12f ahead of the register tree's root, so that the SRAM branch leads
+# the bank registers by at least 55 ps at FF (flow/cts_post.tcl, scripts/sram_lead.tcl)
+export FLOW_SRAM_LEAD_BUFFERS = 2
