@@ -57,10 +57,11 @@ utl::info FLW 734 "$moved outlying clock sinks moved to a nearer leaf."
 # SRAM lead
 # The SRAMs clock at least 55 ps ahead of the bank registers at FF (the specification), so
 # that hold on their inputs needs no buffers. Their branch leaves the clk port directly,
-# two buffers deep, and the register tree is eight deep; on the slice of commit 7f3df7d the
-# branch still led the earliest bank register by only 27.6 ps at FF. FLOW_SRAM_LEAD_BUFFERS
-# BUFx12f in a chain now stand between the clk port and the register tree's roots: two
-# gave 68.6 ps at FF and 136.0 ps at SS on that slice's placement (scripts/sram_lead.tcl).
+# two buffers deep, and the register tree is eight deep, yet on the slice of commit 7f3df7d
+# the branch led the earliest bank register by only 48.9 ps at FF (scripts/sram_lead.tcl
+# on its placement, with the clock on M5). FLOW_SRAM_LEAD_BUFFERS BUFx12f in a chain now
+# stand between the clk port and the register tree's roots: two gave 68.6 ps at FF and
+# 136.0 ps at SS on the same placement.
 set lead_buffers 0
 if { [info exists ::env(FLOW_SRAM_LEAD_BUFFERS)] && [llength $::cts_srams] > 0 } {
   set lead_buffers $::env(FLOW_SRAM_LEAD_BUFFERS)

@@ -17,3 +17,11 @@ $(addprefix b0-,$(FLOW_LEVELS)): b0-%:
 	B0_LEVEL=$* B0_RESULTS=$(FLOW_BUILD)/results/asap7 B0_OUT=$(MEASURE_OUT)/$* \
 	  B0_DONT_USE="$(FLOW_DONT_USE)" OPENROAD=$(OPENROAD) \
 	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/b0_measure.tcl
+
+# The SRAM clock's lead over the slice's bank registers (at least 55 ps at FF), on the final
+# database with its extracted parasitics
+.PHONY: sram-lead
+sram-lead: $(FLOW_STAMPS)/dru_slice/eco.done
+	CHECK_ODB=$(call FLOW_RESULTS,dru_slice)/6_final.odb CHECK_SPEF=$(call FLOW_RESULTS,dru_slice)/6_final.spef \
+	  CHECK_SDC=$(FLOW_ROOT)/constraints/dru_slice.func.sdc \
+	  $(call ORFS,dru_slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/sram_lead.tcl
