@@ -39,7 +39,8 @@ FLOW_PLACE_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/
 FLOW_CTS_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts_post.tcl \
   $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_trunk.tcl)
 FLOW_GRT_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc \
-  $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl)
+  $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl) \
+  $(if $(filter dru_slice dru_top,$(1)),$(FLOW_ROOT)/flow/grt_post.tcl)
 FLOW_ROUTE_IN = $(FLOW_COMMON)
 FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(call FLOW_RESULTS,$(p))/6_final.gds))
 # A level outside FLOW_ECO_LEVELS only copies its flow finish, so the script is no input of it.

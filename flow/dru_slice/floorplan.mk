@@ -29,6 +29,10 @@ export PLACE_DENSITY = 0.56
 # pins on the macro edges. The flow goes on to detailed routing with what overflow is left
 # after ten rounds, and the router's own count decides.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# ORFS's own incremental rounds then stop on that overflow (GRT-0116), so the repairs after
+# global routing run in grt_post.tcl, whose rounds allow it.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # clock tree: two BUFx12f ahead of the register tree's root, so that the SRAM branch leads
 # the bank registers by at least 55 ps at FF (flow/cts_post.tcl, scripts/sram_lead.tcl)

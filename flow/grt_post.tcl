@@ -1,0 +1,18 @@
+# After the first global route: the repairs, for a level that skips ORFS's own (the top)
+#
+# ORFS follows each repair after global routing with an incremental round of its own
+# (global_route -end_incremental without -allow_congestion), which stops on any overflow
+# that an earlier round was allowed to leave: on the top's run 8 it stopped on GRT-0116
+# after the design repair, with one track over capacity in the spine's gcells
+# (runs/grt_dru_top_8.rst), and so did the slice of commit b9623bb, whose first route left
+# 31 gcells over. A level that sets SKIP_INCREMENTAL_REPAIR = 1 (the slice and the top)
+# runs the same repairs here instead, in the order ORFS has them, each with the
+# incremental round of grt_pre.tcl's helpers, which allows congestion and leaves the rest
+# to detailed routing. The front end's first route leaves none, and it keeps ORFS's rounds.
+estimate_parasitics -global_routing
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
