@@ -13,6 +13,12 @@ estimate_parasitics -global_routing
 repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# An incremental round that changed nothing and was allowed congestion has left the
+# router without routes for the estimate (EST-0005, on the top's trial after run 8), so
+# the closing report is only attempted.
+if { [catch { estimate_parasitics -global_routing } message] } {
+  utl::warn FLW 743 "No closing slack report after the repairs: $message"
+} else {
+  report_worst_slack -max
+  report_worst_slack -min
+}

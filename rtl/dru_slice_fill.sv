@@ -85,12 +85,6 @@ module dru_slice_fill (
     end
   endgenerate
 
-  always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
-      beat_next_word[entry] = beat_data[entry][32*beat_word[entry][2:0] +: 32];
-    end
-  end
-
   // fill_valid arrives late in the cycle, so it reaches only fill_ready and accepted. The
   // next free entry takes the bus in every cycle that fill_ready is 1, whether or not a
   // beat is there, and a beat is counted a cycle after it is written. fill_ready stays 0
@@ -168,12 +162,19 @@ module dru_slice_fill (
   assign retire = valid_a & (word_a[3] | (go_a & (word_a[2:0] == 3'd7)));
 
   // word progress
+  // Each entry also holds the word that it writes next (beat_next_word), picked from its
+  // beat as its word count moves. On the slice of commit 5004b54 the word mux behind the
+  // count took 0.36 ns of the path into the bank registers' write data, which missed setup
+  // by 53 ps at placement. An entry's data register is never written while it holds a
+  // beat, so the held word stays the one that the count points at.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 4; entry++) begin
       if (accepted & (buffer_write == 2'(entry))) begin
         beat_word[entry] <= 4'd0;
+        beat_next_word[entry] <= beat_data[entry][31:0];
       end else if ((go_a & read_a[entry]) | (go_b & read_b[entry])) begin
         beat_word[entry] <= beat_word[entry] + 4'd1;
+        beat_next_word[entry] <= beat_data[entry][32*(3'(beat_word[entry][2:0] + 3'd1)) +: 32];
       end
     end
   end

@@ -25,12 +25,13 @@ export PLACE_PINS_ARGS = -exclude bottom:16-18 -exclude bottom:24-26 -exclude bo
 export PLACE_DENSITY = 0.56
 
 # global routing
-# About 4,500 overflow entries lie in gcells that a macro blocks on M2 to M4, at the SRAM
-# pins on the macro edges. The flow goes on to detailed routing with what overflow is left
-# after ten rounds, and the router's own count decides.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# ORFS's own incremental rounds then stop on that overflow (GRT-0116), so the repairs after
-# global routing run in grt_post.tcl, whose rounds allow it.
+# About 4,500 overflow entries lay in gcells that a macro blocks on M2 to M4, at the SRAM
+# pins on the macro edges (commit 2830f8e). The first route may end with overflow, but
+# ORFS's incremental rounds after it stop on any that is left (GRT-0116): at commit b9623bb
+# 31 gcells stayed over after ten rounds and the stage stopped. The router now gets thirty
+# rounds, and the repairs after global routing run in grt_post.tcl, whose rounds allow
+# congestion; ORFS's last round (power recovery, with no change) still needs none left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 

@@ -32,3 +32,21 @@ foreach inst [$block getInsts] {
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
+
+# The strips between the macro row and the core's east and west edges have rows, but what
+# the placer put there reaches its SRAM pins only across a macro: on the slice of commit
+# b9623bb, u_banks.g_macro[0].u_sram.rdata[28] crossed macro 0 at y = 94 um where no track
+# is free (15 of the first route's 31 overflowing gcells), and on that of commit 7f3df7d a
+# BUFx2 there drove an SRAM pin 58 um away at 270 ps. Soft blockages keep the global
+# placer out of both strips; the legalizer may still use them.
+set row_left [expr {round($x0 * $dbu) - round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set row_right [expr {round(($x0 + 8 * $pair_width - $channel) * $dbu) + round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set row_bottom [expr {round($y * $dbu) - round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach {x1 x2} [list [$core xMin] $row_left $row_right [$core xMax]] {
+  if { $x2 > $x1 } {
+    set strip [odb::dbBlockage_create $block $x1 $row_bottom $x2 [$core yMax]]
+    $strip setSoft
+  }
+}
+utl::info FLW 712 [format "Soft blockages beside the macro row, west of %.2f um and east of %.2f um, above %.2f um." \
+  [expr {double($row_left) / $dbu}] [expr {double($row_right) / $dbu}] [expr {double($row_bottom) / $dbu}]]
