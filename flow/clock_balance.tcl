@@ -187,7 +187,27 @@ for { set round 1 } { $round <= 12 } { incr round } {
   if { $routed } {
     global_route -start_incremental
   }
-  dict for {head corners} $means {
+  # What every tap lacks goes in front of the register trunk's head (clock_trunk.tcl),
+  # common to all paths among the top's registers; the taps get only the rest.
+  set shared ""
+  if { [$block findInst clk_regs_head] != "NULL" } {
+    dict for {head corners} $means {
+      if { [string match clk_tap_* $head] } {
+        set deficit [expr {$latest - [::balance_score $corners]}]
+        set shared [expr {$shared == "" ? $deficit : min($shared, $deficit)}]
+      }
+    }
+  }
+  set pad_heads $means
+  if { $shared != "" && $shared > $tolerance } {
+    set pad_heads [dict create clk_regs_head [dict create score [expr {$latest - $shared}]]]
+    dict for {head corners} $means {
+      if { ![string match clk_tap_* $head] } {
+        dict set pad_heads $head $corners
+      }
+    }
+  }
+  dict for {head corners} $pad_heads {
     set deficit [expr {$latest - [::balance_score $corners]}]
     if { $deficit <= $tolerance } {
       continue

@@ -7,9 +7,9 @@
 # from 200 to 430 ps.
 #
 # Here the sinks are split by channel, each channel's registers hang on a tap buffer of
-# their own, and the taps and the five partition clock pins are fed from a buffered trunk
-# that runs from the clk port (north-west corner) across the front end's north end, down
-# the column channel beside it and east along the spine. The tree builder then builds one
+# their own, and the five partition clock pins and the taps are fed from two buffered
+# trunks side by side, which run from the clk port (north-west corner) across the front
+# end's north end, down the column channel beside it and east along the spine. The tree builder then builds one
 # tree under each tap (CTS_ARGS -clk_nets lists the taps' nets), and clock_balance.tcl pads
 # the early taps after the tree, against the partitions' insertion delays from their views.
 set block [ord::get_db_block]
@@ -126,11 +126,30 @@ foreach iterm $partition_pins feed $pin_feeds offset $pin_offsets {
   $iterm connect $net
 }
 
-# 5. one tap for each channel's registers, at their centroid, fed from the nearest
-# trunk node by a run of its own
-set nodes [list [list $n_west $west_x $north_y] [list $n_column $column_x $north_y] \
-  [list $n_junction $column_x $spine_y] [list $n_pair_west $pair_west_x $spine_y] \
-  [list $n_pair_east $pair_east_x $spine_y]]
+# 5. the register trunk: the top's own registers sit some 400 ps ahead of the partitions'
+# at their pins, and the balance pads them. Padded tap by tap, each tap's chain of up to
+# 40 buffers parted from the others near the root, and the 5% derates on the two sides of
+# a path between taps then cost up to 47 ps of hold at FF (runs/grt_dru_top_7.rst). The
+# taps therefore hang on a trunk of their own, which leaves the port at clk_regs_head: the
+# balance pads in front of that head what all taps lack, so that the padding is common to
+# every path among the top's registers, and only each tap's remainder at the tap.
+set regs_dx 1.5
+set regs_dy -1.5
+set r_head [trunk_buffer clk_regs_head $trunk_master [expr {$west_x + $regs_dx}] [expr {$north_y + $regs_dy}] $port_net]
+set r_column [trunk_run clk_regs_column $trunk_master $r_head [expr {$west_x + $regs_dx}] [expr {$north_y + $regs_dy}] \
+  [expr {$column_x + $regs_dx}] [expr {$north_y + $regs_dy}]]
+set r_junction [trunk_run clk_regs_junction $trunk_master $r_column [expr {$column_x + $regs_dx}] [expr {$north_y + $regs_dy}] \
+  [expr {$column_x + $regs_dx}] [expr {$spine_y + $regs_dy}]]
+set r_pair_west [trunk_run clk_regs_pair_west $trunk_master $r_junction [expr {$column_x + $regs_dx}] [expr {$spine_y + $regs_dy}] \
+  $pair_west_x [expr {$spine_y + $regs_dy}]]
+set r_pair_east [trunk_run clk_regs_pair_east $trunk_master $r_pair_west $pair_west_x [expr {$spine_y + $regs_dy}] \
+  $pair_east_x [expr {$spine_y + $regs_dy}]]
+
+# 6. one tap for each channel's registers, at their centroid, fed from the nearest
+# register-trunk node by a run of its own
+set nodes [list [list $r_head $west_x $north_y] [list $r_column $column_x $north_y] \
+  [list $r_junction $column_x $spine_y] [list $r_pair_west $pair_west_x $spine_y] \
+  [list $r_pair_east $pair_east_x $spine_y]]
 set ::clock_trunk_taps {}
 dict for {region iterms} $regions {
   if { [llength $iterms] == 0 } {
@@ -174,4 +193,4 @@ dict for {region iterms} $regions {
   utl::info FLW 750 [format "clk tap %s: %d registers at (%.1f, %.1f)" $region [llength $iterms] $cx $cy]
 }
 global_connect
-utl::info FLW 751 "clk trunk: taps [join $::clock_trunk_taps {, }], five partition pin buffers."
+utl::info FLW 751 "clk trunk: taps [join $::clock_trunk_taps {, }] on the register trunk from clk_regs_head, five partition pin buffers."

@@ -48,3 +48,5 @@ place_dru_frontend_7,dru_frontend,place (the placement routed at 7f3df7d),-7.9,-
 grt_dru_top_8,dru_top,grt stopped on GRT-0116 after the design repair (new grid; partitions of 2830f8e),20.9,n/a,-27.6,0,n/a,n/a,n/a,08f8b6e
 route_dru_frontend_4,dru_frontend,signoff (flow finish; SIGNOFF PASS),1.2,0.0,8.0,0,0,6186.2,35374,7f3df7d
 route_dru_slice_4,dru_slice,signoff (flow finish; SIGNOFF FAIL on a net named like its buffer),-20.0,-317.0,2.0,0,0,6433.4,40044,7f3df7d
+grt_dru_top_9a,dru_top,grt (register trunk and shared padding; grt_post.tcl; 3 threads; partitions of 2830f8e),12.2,n/a,-10.8,0,n/a,n/a,n/a,5004b54+trial
+grt_dru_top_9b,dru_top,grt (as 9a with a setup margin of 20 ps),-132.6,n/a,-4.1,0,n/a,n/a,n/a,5004b54+trial

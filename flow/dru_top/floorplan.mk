@@ -48,10 +48,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # spine (188 um, 37 fF) in the same database; grt_pre.tcl passes the flag to its own
 # incremental rounds too.
 export ENABLE_RESISTANCE_AWARE = 1
+# The repairs after global routing run in grt_post.tcl, whose incremental rounds allow
+# congestion; ORFS's own rounds stopped run 8 on GRT-0116 (runs/grt_dru_top_8.rst).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # repair margins
 # The repair after global routing left u_slice2/fill_ready +0.2 ps on the routes'
 # estimate, and the routed path missed by 129 ps (runs/route_dru_top_3.rst), of which the
 # clock balance (clock_balance.tcl) accounts for about 110 ps. The margin covers part of
 # the rest; the sign-off ECO (eco.tcl) repairs what the routed parasitics still show.
+# At 20 ps (run 9, trial b) the hold repair went further (-3.4 ps against -10.8 ps) but the
+# closing setup estimate fell to -132.6 ps (runs/grt_dru_top_9.rst).
 export SETUP_SLACK_MARGIN = 40
