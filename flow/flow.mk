@@ -64,14 +64,21 @@ endef
 .PHONY: flow-digests
 flow-digests:
 
-# The levels whose routed layout gets the sign-off ECO: none for now. Its detailed route
+# The levels whose routed layout gets the sign-off ECO. Its first detailed route
 # reads every net's guides back and assigns them to tracks again over the routed wires. On
 # the top's run 5 it ended with 11,591 violations, 2,449 of them on the 616 nets that it had
 # rerouted, and setup at -255 ps where the flow's finish read -79 ps
 # (runs/route_dru_top_4.rst); on the slice rebuilt at commit 97a4616 its first pass ended
 # with 19,289, and on the front end it left two shorts after four passes
 # (runs/route_partitions_2.rst). Each level keeps its flow finish until the ECO routes clean.
-FLOW_ECO_LEVELS =
+#
+# The slice of commit 667513a routed clean with setup at -23.1 ps at SS over 120 endpoints
+# in six small groups (u_scale.follow, the fill engine's read_b into the bank registers'
+# write data, fill_data and fill_user into the entries, coef_data, u_datapath.coef) and one
+# hold miss of -1.2 ps at FF: the slice gets the ECO, with a halo of 0.3 um, since 1 um
+# took in a third of its nets (runs/eco_route_1.rst).
+FLOW_ECO_LEVELS = dru_slice
+FLOW_ECO_HALO_UM_dru_slice = 0.3
 
 # per-level rules
 define FLOW_LEVEL_RULES
@@ -90,7 +97,7 @@ $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on,off))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on halo $(FLOW_ECO_HALO_UM_$(1)),off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -148,7 +155,8 @@ ifeq ($(filter $(1),$(FLOW_ECO_LEVELS)),)
 	  cp $(call FLOW_RESULTS,$(1))/6_0_routed.$$$$x $(call FLOW_RESULTS,$(1))/6_final.$$$$x; done
 else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
-	$(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
+	$(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) \
+	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc
 	for x in odb def gds v spef sdc; do \
