@@ -390,6 +390,10 @@ while { true } {
   dict set rerouted $name 1
 }
 
+# markers that the passes cannot clear (flow/eco_rounds.tcl)
+source $::env(FLOW_DIR)/eco_rounds.tcl
+::eco_marker_rounds $drc_report $end_iter kept_guides rerouted b0
+
 foreach pair $ndr_nets {
   lassign $pair net rule
   $net setNonDefaultRule $rule

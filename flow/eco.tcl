@@ -245,69 +245,8 @@ while { true } {
   dict set rerouted [string map {\\ {}} [$net getName]] 1
 }
 
-# A marker that stays between a rerouted net and one that kept its wires is one that no
-# pass can clear, since the router moves only nets that have guides: on the slice of
-# commit 667513a, 12 M2 shorts and 2 M3 spacing markers stayed through the last six of 20
-# passes. Every signal net on a marker then loses its wire and gets its guides back, every
-# other net loses its guides, and the router runs again, at most three times.
-proc ::eco_marker_nets { report } {
-  set names {}
-  if { [file exists $report] } {
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    foreach {source name} [regexp -all -inline {net:(\S+)} $text] {
-      lappend names [string map {\\ {}} $name]
-    }
-  }
-  return [lsort -unique $names]
-}
-for { set round 1 } { $round <= 3 && [drt::detailed_route_num_drvs] > 0 } { incr round } {
-  set marker_nets {}
-  foreach name [::eco_marker_nets $drc_report] {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      foreach candidate [$block getNets] {
-        if { [string map {\\ {}} [$candidate getName]] eq $name } {
-          set net $candidate
-          break
-        }
-      }
-    }
-    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" } {
-      dict set marker_nets $name $net
-    }
-  }
-  if { [dict size $marker_nets] == 0 } {
-    break
-  }
-  foreach net [$block getNets] {
-    set name [string map {\\ {}} [$net getName]]
-    if { [dict exists $marker_nets $name] } {
-      if { [dict exists $kept_guides $name] } {
-        foreach guide [dict get $kept_guides $name] {
-          lassign $guide layer via_layer box congested
-          odb::dbGuide_create $net $layer $via_layer $box $congested
-        }
-        dict unset kept_guides $name
-      }
-      set wire [$net getWire]
-      if { $wire != "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-      dict set rerouted $name 1
-    } elseif { [llength [$net getGuides]] } {
-      set guides {}
-      foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-      }
-      dict set kept_guides $name $guides
-      $net clearGuides
-    }
-  }
-  puts "eco: [drt::detailed_route_num_drvs] violations left; round $round reroutes the [dict size $marker_nets] signal nets on them"
-  detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
-}
+source $::env(FLOW_DIR)/eco_rounds.tcl
+::eco_marker_rounds $drc_report $end_iter kept_guides rerouted eco
 
 foreach pair $ndr_nets {
   lassign $pair net rule
