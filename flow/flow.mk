@@ -52,13 +52,17 @@ FLOW_REPORT_IN = $(FLOW_ROOT)/flow/place_report.tcl $(FLOW_ROOT)/flow/image.tcl 
 
 # A stage reruns when the content of one of its inputs changes, or when the stage before it
 # reran. Each keeps a digest of its inputs in build/flow/stamps, rewritten only when it differs.
+# The digest is written to a file of its own make process and moved into place whole:
+# two makes started together on one level once appended to the same file, found it
+# changed, and rebuilt the level from synthesis.
 define flow_digest
 	@mkdir -p $(dir $@)
-	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(1)) > $@.new
-	@echo "dont_use $(FLOW_DONT_USE)" >> $@.new
-	@grep -h '^set clk_period' $(FLOW_ROOT)/constraints/$(notdir $(patsubst %/,%,$(dir $@))).func.sdc >> $@.new
-	$(if $(2),@echo "$(2)" >> $@.new)
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+	@tmp=$@.new.$$$$; \
+	  { cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(1)) && \
+	    echo "dont_use $(FLOW_DONT_USE)" && \
+	    grep -h '^set clk_period' $(FLOW_ROOT)/constraints/$(notdir $(patsubst %/,%,$(dir $@))).func.sdc \
+	    $(if $(2),&& echo "$(2)"); } > $$tmp && \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 .PHONY: flow-digests
