@@ -67,14 +67,16 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: eco-%
 signoff: $(addprefix signoff-,$(LEVELS)) $(addprefix signoff-b0-,$(LEVELS)) own-checks
 
 # What signoff does not measure, on each level's final database: the SLVT share, the
-# floorplan and scan-chain checks, scan shift through every chain; then flat timing across
+# scan-chain check and scan shift through every chain, with the floorplan check on the
+# placement that was routed (the final database's fill cells would count as utilization:
+# 100% on the front end); then flat timing across
 # the hierarchy, the SRAM clock's lead, the B0 moves, and the cases that show each check
 # failing on a spoiled input.
 .PHONY: own-checks $(addprefix own-checks-,$(LEVELS))
 own-checks: $(addprefix own-checks-,$(LEVELS)) flat-timing sram-lead $(addprefix b0-check-,$(LEVELS)) check-cases
 $(addprefix own-checks-,$(LEVELS)): own-checks-%: $(FLOW_STAMPS)/%/eco.done scan-shift-%
 	CHECK_ODB=$(call FLOW_RESULTS,$*)/6_final.odb $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/check_slvt.tcl
-	CHECK_ROOT=$(FLOW_ROOT) CHECK_ODB=$(call FLOW_RESULTS,$*)/6_final.odb \
+	CHECK_ROOT=$(FLOW_ROOT) CHECK_ODB=$(call FLOW_RESULTS,$*)/3_place.odb \
 	  $(call ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl
 	CHECK_ODB=$(call FLOW_RESULTS,$*)/6_final.odb CHECK_CHAINS=$(call FLOW_RESULTS,$*)/scan_chains.txt \
 	  $(call ORFS,$*) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_chains.tcl
