@@ -66,12 +66,12 @@ the plan added S1 to S3. No requirement was eased.
      - Raising hold uncertainty to 10 ps with the tree frozen reopens 400 to 570 paths in a slice, against about 780 allowed additions.
      - medium
      - A0 repairs hold to 16 ps and transition to 120 ps; SRAM clock branch at least 55 ps early at FF; SRAM input flops not SLVT
-     - B0 measurement (``scripts/b0_measure.tcl``) on each routed database of commit 2830f8e: 0.07% added on the front end, 0.61% on the slice and 1.34% on the top (``runs/route_partitions_3.rst``, ``runs/route_dru_top_5.rst``)
+     - B0 measurement (``scripts/b0_measure.tcl``) on each routed database of commit 2830f8e: 0.07% added on the front end, 0.61% on the slice and 1.34% on the top (``runs/route_partitions_3.rst``, ``runs/route_dru_top_5.rst``); the SRAM branch's lead, 60.2 ps at FF on the slice of commit 667513a (``make sram-lead``, ``runs/route_partitions_5.rst``)
    * - R11
      - At 2.4 W/mm2 over the macro rows the top's 2% share needs feed points about 25 um apart; feeding all of M7 would hide the drop.
      - low
      - feed where the parent's M8 straps cross the top's M7, every 20 um
-     - sign-off ``ir`` at the top with those sources (not run yet)
+     - sign-off ``ir`` at the top with those sources (``signoff/dru_top.sources.toml``) on run 6's layout: 3.94% on VDD and 3.62% on VSS against 2%, open (``signoff/pending``, ``dru_top:ir``)
    * - R12
      - A head's four result beats span 7 cycles while heads are 6 apart, adding a cycle to the latency.
      - low
@@ -93,8 +93,8 @@ the plan added S1 to S3. No requirement was eased.
      - only SYNC starts a load, and ``STATE.BUSY`` falls once the core holds it; a dependent beat 0 waits for that
      - bench run ``config``
 
-Three faults that the plan should have caught came out of the first routed slice
-(commit 2830f8e). They are listed in the same form:
+Faults that the plan should have caught came out of the routed slices of commits
+2830f8e (L1 to L3) and 7f3df7d (L4 to L6). They are listed in the same form:
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +120,21 @@ Three faults that the plan should have caught came out of the first routed slice
      - medium
      - a sink more than 40 um from its leaf buffer moves to the nearest leaf of its clock (``flow/cts_post.tcl``)
      - the slice's sign-off ``clocks`` check (``runs/route_partitions_4.rst``)
+   * - L4
+     - The fill engine's write data came from a binary read pointer, decoded in front of a word mux of four entries of eight words and then carried to 16 bank registers across the slice: setup -20.0 ps at SS after routing at commit 7f3df7d, and -53.1 ps at placement once the pointer was one-hot (commit 5004b54), 0.36 ns of it in the word mux.
+     - medium
+     - a one-hot read pointer and a one-hot macro select per entry, and each entry holds its next word in a register picked as its word count moves (``rtl/dru_slice_fill.sv``, commits 5004b54 and 667513a)
+     - slice placement at +27.5 ps with the fill paths out of the worst (``make report-dru_slice``); routed, the group reads -17.1 ps over 19 endpoints (``read_b`` into the east macros' write data), open in the slice's sign-off (``runs/route_partitions_5.rst``)
+   * - L5
+     - The SRAM input pins stand in pin channels without rows, and the placer left their last drivers beside the macro row, up to 111 um from the pin: 63 SRAM pins over 160 ps at SS (worst 269.9 ps) on nets that the repairs must hold; one SRAM output crossing a macro overflowed global routing.
+     - medium
+     - every SRAM input's last driver goes under its pin at the row below the macros as a BUFx6f or INVx4 (``flow/resize_pre.tcl``), and soft blockages keep the placer out of the strips beside the row (``flow/dru_slice/macros.tcl``)
+     - the placement estimate (58 ps at most), the first route without overflow, and the slice's sign-off ``electrical`` check: no SRAM pin over 160 ps, one bank-register pin at 162.1 ps (``runs/route_partitions_5.rst``)
+   * - L6
+     - The SRAM branch, two buffers deep from the ``clk`` port, led the eight-deep register tree's earliest bank register by only 48.9 ps at FF, against the 55 ps that the plan asks.
+     - medium
+     - two BUFx12f between the ``clk`` port and the register tree's roots (``FLOW_SRAM_LEAD_BUFFERS``, ``flow/cts_post.tcl``): 68.6 ps at FF on the same placement
+     - ``make sram-lead`` on the slice's final database: 60.2 ps at FF (``runs/route_partitions_5.rst``), and ``tests/cases/check_sram_lead_unled.sh``
 
 The plan's other figures were worked through and held: the memory map (two
 heads of 256 positions at 32 bytes fill 16 macros, the four corners always in

@@ -50,3 +50,8 @@ route_dru_frontend_4,dru_frontend,signoff (flow finish; SIGNOFF PASS),1.2,0.0,8.
 route_dru_slice_4,dru_slice,signoff (flow finish; SIGNOFF FAIL on a net named like its buffer),-20.0,-317.0,2.0,0,0,6433.4,40044,7f3df7d
 grt_dru_top_9a,dru_top,grt (register trunk and shared padding; grt_post.tcl; 3 threads; partitions of 2830f8e),12.2,n/a,-10.8,0,n/a,n/a,n/a,5004b54+trial
 grt_dru_top_9b,dru_top,grt (as 9a with a setup margin of 20 ps),-132.6,n/a,-4.1,0,n/a,n/a,n/a,5004b54+trial
+grt_dru_slice_6,dru_slice,grt stopped on GRT-0116 (31 gcells over after ten rounds; ORFS's incremental round),n/a,n/a,n/a,31,n/a,n/a,n/a,5004b54
+place_dru_slice_8,dru_slice,place (fill entries hold their next word; soft blockages beside the macro row),27.5,0.0,-4.5,n/a,0,6038.1,38653,667513a
+route_dru_slice_5,dru_slice,signoff (flow finish; SIGNOFF OPEN: slack and electrical),-23.1,-729.4,-1.2,0,0,6592.1,40649,667513a
+eco_dru_slice_1,dru_slice,sign-off ECO (halo 0.3 um; stopped with 12 to 14 route markers; not installed),2.2,n/a,6.6,n/a,14,n/a,n/a,667513a
+route_dru_frontend_5,dru_frontend,signoff (flow finish; SIGNOFF PASS),1.2,0.0,8.0,0,0,6186.2,35374,667513a
