@@ -43,7 +43,7 @@ macro's typical-only model and are estimates.
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,680, front end 31,087, top 9,491 | over plan |
 | SLVT share | at most 32% per level | front end 10.9%, slice 5.2% routed, top run 6 23.2% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | B0_ROW | open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end of 667513a: the repair reached setup +5.1 ps, hold +5.0 ps at FF and no pin over 120 ps (121 before) with 502 cells added (1.4%), but the resized cells were legalized beyond their 12-site bound and the route was stopped unfinished; slice and top not run on this commit (`signoff/pending`) | open |
 
 ## Status
 
@@ -89,7 +89,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
   old partitions; the input hold misses on `fill_tvalid`, whose reference pin gets no
   reconvergence credit, so that the derates act on the whole padded insertion
   (`runs/grt_dru_top_9.rst`); the top's IR at the parent's feed points; flat timing;
-- B0 at every level, from the layouts of record: B0_STATUS.
+- B0 at every level, from the layouts of record: the front end's ECO repaired its figures
+  but its resized cells moved beyond the 12-site bound and its route was not finished;
+  the slice and the top were not run on this commit; release 1.0 is not made.
 
 ## Layout of the repository
 
