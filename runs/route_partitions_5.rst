@@ -138,5 +138,26 @@ floorplan check (on the routed placement, 59.3%) and the chain check (8,105 scan
 two chains) pass. ``make own-checks-dru_slice``: scan shift PASS, SLVT 5.2%, floorplan
 (55.8%) and chains (7,165 scan flops) pass.
 
+Front end: the B0 ECO, stopped
+------------------------------
+
+``make b0-eco-dru_frontend`` on the front end's final database (four threads, the 1 um
+halo)::
+
+   before     SS setup +0.30 ps, FF hold +2.91 ps with the B0 uncertainty of 10 ps,
+              121 pins over 120 ps
+   repaired   SS setup +5.14 ps, FF hold +5.02 ps, no transition or capacitance violation
+   changes    502 cells added (1.4% of 35,374), 47 resized; the resized cells did not fit
+              within 12 sites and a row and were legalized without that bound
+   route      15,619 nets rerouted (14,717 of them neighbours' nets); 14,095 violations
+              after the first pass, then 1,104, 600, and 14 after 20 passes
+
+The 14 markers were 9 end-of-line keep-outs against a cell's pin, 3 shorts, a cut short
+and a spacing marker. The first round of ``flow/eco_rounds.tcl`` rerouted the 7 signal
+nets on them and started at 53; the run was stopped there, since it could not end before
+the work was landed. Nothing of it was measured with ``b0-check`` or signed off. The
+moves beyond the 12-site bound and the keep-outs at cell pins point at the legalization
+of the resized cells, not at the route.
+
 Not run on these layouts: flat timing and a top built on them (the top has not been
 rebuilt), and the slice's B0 ECO.

@@ -55,3 +55,4 @@ place_dru_slice_8,dru_slice,place (fill entries hold their next word; soft block
 route_dru_slice_5,dru_slice,signoff (flow finish; SIGNOFF OPEN: slack and electrical),-23.1,-729.4,-1.2,0,0,6592.1,40649,667513a
 eco_dru_slice_1,dru_slice,sign-off ECO (halo 0.3 um; stopped with 12 to 14 route markers; not installed),2.2,n/a,6.6,n/a,14,n/a,n/a,667513a
 route_dru_frontend_5,dru_frontend,signoff (flow finish; SIGNOFF PASS),1.2,0.0,8.0,0,0,6186.2,35374,667513a
+b0_dru_frontend_2,dru_frontend,B0 ECO (502 cells added; route stopped with 14 markers; not measured),5.1,n/a,5.0,n/a,14,n/a,n/a,667513a
