@@ -77,11 +77,12 @@ flow-digests:
 # (runs/route_partitions_2.rst). Each level keeps its flow finish until the ECO routes clean.
 #
 # The slice of commit 667513a routed clean with setup at -23.1 ps at SS over 120 endpoints
-# in six small groups (u_scale.follow, the fill engine's read_b into the bank registers'
-# write data, fill_data and fill_user into the entries, coef_data, u_datapath.coef) and one
-# hold miss of -1.2 ps at FF: the slice gets the ECO, with a halo of 0.3 um, since 1 um
-# took in a third of its nets (runs/eco_route_1.rst).
-FLOW_ECO_LEVELS = dru_slice
+# in six small groups and one hold miss of -1.2 ps at FF. The ECO on it, with a halo of
+# 0.3 um (1 um took in a third of its nets, runs/eco_route_1.rst), repaired to +2.2 ps
+# and +6.6 ps, but its route kept 12 to 14 markers through 20 passes and a round of
+# eco_rounds.tcl, shorts on M2 between rerouted nets among them, and was stopped in the
+# second (runs/route_partitions_5.rst). The list stays empty; a level's halo is set here.
+FLOW_ECO_LEVELS =
 FLOW_ECO_HALO_UM_dru_slice = 0.3
 
 # per-level rules
