@@ -48,10 +48,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # spine (188 um, 37 fF) in the same database; grt_pre.tcl passes the flag to its own
 # incremental rounds too.
 export ENABLE_RESISTANCE_AWARE = 1
+# On the partitions of commit 667513a the first route ended with 18 tracks of overflow
+# (11 on M6) in the spine's gcells west of its middle, at 16.4% usage overall, and the
+# router proposed less adjustment (GRT-0704); run 9 had ended with none at 18%. The top
+# takes 15% (grt_pre.tcl).
+export FLOW_LAYER_ADJUSTMENT = 0.15
 # The repairs after global routing run in grt_post.tcl, whose incremental rounds allow
 # congestion; ORFS's own rounds stopped run 8 on GRT-0116 (runs/grt_dru_top_8.rst).
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dru_top/grt_post.tcl
 
 # repair margins
 # The repair after global routing left u_slice2/fill_ready +0.2 ps on the routes'
@@ -61,3 +66,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # At 20 ps (run 9, trial b) the hold repair went further (-3.4 ps against -10.8 ps) but the
 # closing setup estimate fell to -132.6 ps (runs/grt_dru_top_9.rst).
 export SETUP_SLACK_MARGIN = 40
+# The last hold-only round after global routing (dru_top/grt_post.tcl) may use setup
+# down to 10 ps, for the input ports whose hold the 40 ps margin blocked in run 9.
+export FLOW_HOLD_SETUP_MARGIN = 10
