@@ -76,9 +76,18 @@ in the same session with the case turned. The shift SDC itself cannot be read in
 session as well, because an input delay with a reference pin cannot be replaced.
 
 Legalization runs with every unchanged cell locked. The resized cells go first, each
-within 12 sites and a row (0.92 um at most), then the added cells, which may go as far
-as needed. Only the nets of changed cells and those of their neighbours within
-``ECO_HALO_UM`` (1 um) are rerouted, as in ``flow/eco.tcl`` (``runs/eco_route_1.rst``).
+within 12 sites and a row (0.92 um at most). A resized cell that finds no room so lets
+the A0 cells within 3 um of it give way, within the same bound, apart from the clock
+tree's cells, fixed cells and the drivers of the SRAM nets; a resize that still finds no
+room is undone. Letting every cell of the level move instead left 168 cells unplaced on
+the front end. The added cells go last, as far as needed. With ``ECO_REROUTE = all``
+(the setting in ``eco.mk``) every net then loses its wire and keeps its guides, those of
+A0's global route or of the ECO's incremental round for the nets that changed, and the
+whole level is routed again as A0's own detailed route was (``flow/eco_rounds.tcl``).
+The earlier route of the changed nets and their neighbours within ``ECO_HALO_UM``
+(``runs/eco_route_1.rst``) is kept for ``ECO_REROUTE = part``; on the front end of commit
+667513a it kept 14 markers, most of them end-of-line keep-outs at cell pins that no pass
+could clear (``runs/route_partitions_5.rst``).
 The stage fails when the detailed route ends with a violation. The cells that each step
 added are listed in ``b0_added.txt`` beside the result.
 

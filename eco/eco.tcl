@@ -217,186 +217,287 @@ puts "b0: [llength $added] cells added, [llength $resized] resized"
 # then go as far as the repair after global routing searches (grt_pre.tcl), because a
 # buffer on an SRAM net can land in a macro channel, where there are no rows.
 set statuses {}
+set places {}
 foreach inst [$block getInsts] {
   dict set statuses $inst [$inst getPlacementStatus]
+  dict set places $inst [$inst getLocation]
 }
+# A failed attempt leaves some cells moved: they go back where A0 had them.
+proc restore_places {} {
+  global places
+  dict for {inst place} $places {
+    if { [$inst getLocation] ne $place } {
+      $inst setLocation {*}$place
+    }
+  }
+}
+# The cells that the legalizer could not place (DPL-0035), or {} once it succeeded.
 proc legalize { movable sites rows } {
-  global block statuses
+  global block
   foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
   foreach inst $movable {
     $inst setPlacementStatus PLACED
   }
+  utl::teeStringBegin
   set failed [catch { dpl::detailed_placement_cmd $sites $rows "" 0 } message]
+  set log [utl::teeStringEnd]
   if { !$failed } {
     dpl::report_legalization_stats
+    return {}
   }
-  return [expr {!$failed}]
+  set unplaced {}
+  foreach {line name} [regexp -all -line -inline {DPL-0035\]\s+(\S+)} $log] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if { $inst ne "NULL" } {
+      lappend unplaced $inst
+    }
+  }
+  if { [llength $unplaced] == 0 } {
+    error "b0: legalization failed without naming its cells: $message"
+  }
+  restore_places
+  return $unplaced
+}
+# A0 cells within 3 um of the given ones that may give way: neither the clock tree's
+# cells (held above), nor fixed cells and macros, nor the drivers of the SRAM nets.
+proc neighbours_of { insts } {
+  global block statuses held freed
+  set stay [dict create]
+  foreach inst $held {
+    dict set stay $inst 1
+  }
+  foreach net $freed {
+    foreach iterm [$net getITerms] {
+      dict set stay [$iterm getInst] 1
+    }
+  }
+  set reach [ord::microns_to_dbu 3.0]
+  set near {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1 } {
+        continue
+      }
+      if { [dict exists $stay $other] || [dict get $statuses $other] in { FIRM LOCKED COVER FIXED } \
+             || [[$other getMaster] isBlock] || [[$other getMaster] getType] ne "CORE" } {
+        continue
+      }
+      lappend near $other
+    }
+  }
+  return [lsort -unique $near]
 }
 if { [llength $resized] } {
-  if { ![legalize $resized 12 1] } {
-    # The move check then fails on the cell that went further.
-    puts "b0: WARNING the resized cells did not fit within 12 sites and a row, legalized without that bound"
-    legalize $resized 500 100
+  set unplaced [legalize $resized 12 1]
+  if { [llength $unplaced] } {
+    # On the front end of commit 667513a one of 47 resized cells found no room so
+    # (runs/route_partitions_5.rst). The A0 cells within 3 um of it may then give way,
+    # within the same bound; letting every cell move instead left 168 unplaced.
+    set near [neighbours_of $unplaced]
+    puts "b0: [llength $unplaced] resized cells found no room within 12 sites and a row; [llength $near] A0 cells near them may give way"
+    set unplaced [legalize [lsort -unique [concat $resized $near]] 12 1]
+  }
+  if { [llength $unplaced] } {
+    # A resize that still finds no room is undone: the bound stands, the repair loses it.
+    foreach inst $unplaced {
+      set name [$inst getName]
+      if { [dict exists $changed $name] && [dict exists $masters $name] } {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+        dict unset changed $name
+        set resized [lsearch -all -inline -not -exact $resized $inst]
+        puts "b0: resize of $name undone, since it found no room within the bound"
+      }
+    }
+    set unplaced [legalize [lsort -unique [concat $resized $near]] 12 1]
+    if { [llength $unplaced] } {
+      error "b0: [llength $unplaced] cells could not be legalized within 12 sites and a row"
+    }
   }
 }
 set site [dpl::get_row_site]
 set far_sites [expr {[ord::microns_to_dbu 2000] / [$site getWidth]}]
 set far_rows [expr {[ord::microns_to_dbu 400] / [$site getHeight]}]
-if { [llength $added] && ![legalize $added $far_sites $far_rows] } {
+if { [llength $added] && [llength [legalize $added $far_sites $far_rows]] } {
   error "b0: the added cells could not be legalized"
 }
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
 check_placement
+# A0 cells that gave way are changed too, for their nets' route.
+set moved 0
+dict for {inst place} $places {
+  if { ![dict exists $changed [$inst getName]] && [$inst getLocation] ne $place } {
+    dict set changed [$inst getName] $inst
+    incr moved
+  }
+}
+puts "b0: $moved A0 cells gave way to the resized ones"
 
-# reroute their nets
+# the route: the whole level again (ECO_REROUTE = all, flow/eco_rounds.tcl), or the nets
+# of the changed cells and of their neighbours
+source $::env(FLOW_DIR)/eco_rounds.tcl
+set drc_report $::env(REPORTS_DIR)/b0_route_drc.rpt
 set rerouted {}
-dict for {name inst} $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net isSpecial] } {
-      continue
-    }
-    dict set rerouted [string map {\\ {}} [$net getName]] 1
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-# and the signal nets of the cells within ECO_HALO_UM of them, whose wires can block the
-# new and moved pins (runs/eco_route_1.rst, trial C). They keep the guides of A0's global
-# route and are routed again from them; clock nets are left as they are.
-set halo [ord::microns_to_dbu [env_or ECO_HALO_UM 1.0]]
-set bin [ord::microns_to_dbu 5.0]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for { set bx [expr {[$box xMin] / $bin}] } { $bx <= [$box xMax] / $bin } { incr bx } {
-    for { set by [expr {[$box yMin] / $bin}] } { $by <= [$box yMax] / $bin } { incr by } {
-      dict lappend bins $bx,$by $inst
-    }
-  }
-}
-set neighbours 0
-dict for {name inst} $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  set near {}
-  for { set bx [expr {$x0 / $bin}] } { $bx <= $x1 / $bin } { incr bx } {
-    for { set by [expr {$y0 / $bin}] } { $by <= $y1 / $bin } { incr by } {
-      if { [dict exists $bins $bx,$by] } {
-        foreach other [dict get $bins $bx,$by] {
-          set obox [$other getBBox]
-          if { [$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1 } {
-            lappend near $other
-          }
-        }
-      }
-    }
-  }
-  foreach other [lsort -unique $near] {
-    foreach iterm [$other getITerms] {
+if { [env_or ECO_REROUTE part] eq "all" } {
+  global_route -end_incremental
+  ::eco_route_all $drc_report b0
+} else {
+  # reroute their nets
+  set rerouted {}
+  dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+      if { $net == "NULL" || [$net isSpecial] } {
         continue
       }
-      set key [string map {\\ {}} [$net getName]]
-      if { [dict exists $rerouted $key] } {
-        continue
-      }
-      dict set rerouted $key 1
-      incr neighbours
+      dict set rerouted [string map {\\ {}} [$net getName]] 1
       set wire [$net getWire]
       if { $wire != "NULL" } {
         odb::dbWire_destroy $wire
       }
     }
   }
-}
-puts "b0: rerouting [dict size $rerouted] nets, $neighbours of them neighbours' nets"
-global_route -end_incremental
 
-# The router assigns every net that has guides to tracks again, over the wires it already
-# has, so the untouched nets lose their guides. They are kept here for a net that DRT-1231
-# below adds.
-set kept_guides {}
-set cleared 0
-foreach net [$block getNets] {
-  set name [string map {\\ {}} [$net getName]]
-  if { [dict exists $rerouted $name] } { continue }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-  }
-  if { [llength $guides] } {
-    dict set kept_guides $name $guides
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "b0: guides cleared on $cleared untouched nets"
-
-# The clock nets' non-default rule (double spacing, default widths) is lifted for the route
-# and set again after it. Read back from the database, the clock wires' tapered pin
-# segments are held to the rule's spacing, which the A0 route had not counted.
-set ndr_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" } {
-    lappend ndr_nets [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-puts "b0: non-default rule lifted from [llength $ndr_nets] nets for the route"
-
-# detailed routing, until it is clean or ECO_DROUTE_END_ITER passes have run. On DRT-1231
-# at a pin of an untouched net, that net's wire is destroyed too, its guides come back,
-# and the router runs again.
-set end_iter [env_or ECO_DROUTE_END_ITER 20]
-set drc_report $::env(REPORTS_DIR)/b0_route_drc.rpt
-while { true } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1 } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
-    error $message
-  }
-  set net [[$block findITerm $pin_name] getNet]
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    error "b0: DRT-1231 again on $pin_name, whose net [$net getName] has no wire left"
-  }
-  puts "b0: DRT-1231 on $pin_name, rerouting [$net getName]"
-  set name [string map {\\ {}} [$net getName]]
-  if { [dict exists $kept_guides $name] } {
-    foreach guide [dict get $kept_guides $name] {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
+  # and the signal nets of the cells within ECO_HALO_UM of them, whose wires can block the
+  # new and moved pins (runs/eco_route_1.rst, trial C). They keep the guides of A0's global
+  # route and are routed again from them; clock nets are left as they are.
+  set halo [ord::microns_to_dbu [env_or ECO_HALO_UM 1.0]]
+  set bin [ord::microns_to_dbu 5.0]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for { set bx [expr {[$box xMin] / $bin}] } { $bx <= [$box xMax] / $bin } { incr bx } {
+      for { set by [expr {[$box yMin] / $bin}] } { $by <= [$box yMax] / $bin } { incr by } {
+        dict lappend bins $bx,$by $inst
+      }
     }
-    dict unset kept_guides $name
   }
-  odb::dbWire_destroy $wire
-  dict set rerouted $name 1
-}
+  set neighbours 0
+  dict for {name inst} $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    set near {}
+    for { set bx [expr {$x0 / $bin}] } { $bx <= $x1 / $bin } { incr bx } {
+      for { set by [expr {$y0 / $bin}] } { $by <= $y1 / $bin } { incr by } {
+        if { [dict exists $bins $bx,$by] } {
+          foreach other [dict get $bins $bx,$by] {
+            set obox [$other getBBox]
+            if { [$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1 } {
+              lappend near $other
+            }
+          }
+        }
+      }
+    }
+    foreach other [lsort -unique $near] {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+          continue
+        }
+        set key [string map {\\ {}} [$net getName]]
+        if { [dict exists $rerouted $key] } {
+          continue
+        }
+        dict set rerouted $key 1
+        incr neighbours
+        set wire [$net getWire]
+        if { $wire != "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  puts "b0: rerouting [dict size $rerouted] nets, $neighbours of them neighbours' nets"
+  global_route -end_incremental
 
-# markers that the passes cannot clear (flow/eco_rounds.tcl)
-source $::env(FLOW_DIR)/eco_rounds.tcl
-::eco_marker_rounds $drc_report $end_iter kept_guides rerouted b0
+  # The router assigns every net that has guides to tracks again, over the wires it already
+  # has, so the untouched nets lose their guides. They are kept here for a net that DRT-1231
+  # below adds.
+  set kept_guides {}
+  set cleared 0
+  foreach net [$block getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if { [dict exists $rerouted $name] } { continue }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    if { [llength $guides] } {
+      dict set kept_guides $name $guides
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "b0: guides cleared on $cleared untouched nets"
 
-foreach pair $ndr_nets {
-  lassign $pair net rule
-  $net setNonDefaultRule $rule
+  # The clock nets' non-default rule (double spacing, default widths) is lifted for the route
+  # and set again after it. Read back from the database, the clock wires' tapered pin
+  # segments are held to the rule's spacing, which the A0 route had not counted.
+  set ndr_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" } {
+      lappend ndr_nets [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "b0: non-default rule lifted from [llength $ndr_nets] nets for the route"
+
+  # detailed routing, until it is clean or ECO_DROUTE_END_ITER passes have run. On DRT-1231
+  # at a pin of an untouched net, that net's wire is destroyed too, its guides come back,
+  # and the router runs again.
+  set end_iter [env_or ECO_DROUTE_END_ITER 20]
+  while { true } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1 } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
+      error $message
+    }
+    set net [[$block findITerm $pin_name] getNet]
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      error "b0: DRT-1231 again on $pin_name, whose net [$net getName] has no wire left"
+    }
+    puts "b0: DRT-1231 on $pin_name, rerouting [$net getName]"
+    set name [string map {\\ {}} [$net getName]]
+    if { [dict exists $kept_guides $name] } {
+      foreach guide [dict get $kept_guides $name] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
+      dict unset kept_guides $name
+    }
+    odb::dbWire_destroy $wire
+    dict set rerouted $name 1
+  }
+
+  # markers that the passes cannot clear (flow/eco_rounds.tcl)
+  ::eco_marker_rounds $drc_report $end_iter kept_guides rerouted b0
+
+  foreach pair $ndr_nets {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
 }
 
 set drvs [drt::detailed_route_num_drvs]

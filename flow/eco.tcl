@@ -103,154 +103,162 @@ dict for {inst status} $statuses {
 }
 check_placement
 
-# reroute their nets
+# the route: the whole level again (ECO_REROUTE = all, flow/eco_rounds.tcl), or the nets
+# of the changed cells and of their neighbours
+source $::env(FLOW_DIR)/eco_rounds.tcl
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set rerouted {}
-dict for {name inst} $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net isSpecial] } {
-      continue
-    }
-    dict set rerouted [string map {\\ {}} [$net getName]] 1
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-# and the signal nets of the cells within ECO_HALO_UM (1 um) of them, whose wires can block
-# the new and moved pins: on the front end, with only the changed cells' own nets rerouted,
-# eight shorts and spacing markers against such wires stayed through ten passes. Each of
-# these nets keeps the guides of the flow's global route and is routed again from them;
-# clock nets are left as they are. On the slice, 1 um took in 16,747 nets.
-set halo [ord::microns_to_dbu [expr {[info exists ::env(ECO_HALO_UM)] ? $::env(ECO_HALO_UM) : 1.0}]]
-set bin [ord::microns_to_dbu 5.0]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for { set bx [expr {[$box xMin] / $bin}] } { $bx <= [$box xMax] / $bin } { incr bx } {
-    for { set by [expr {[$box yMin] / $bin}] } { $by <= [$box yMax] / $bin } { incr by } {
-      dict lappend bins $bx,$by $inst
-    }
-  }
-}
-set neighbours 0
-dict for {name inst} $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  set near {}
-  for { set bx [expr {$x0 / $bin}] } { $bx <= $x1 / $bin } { incr bx } {
-    for { set by [expr {$y0 / $bin}] } { $by <= $y1 / $bin } { incr by } {
-      if { [dict exists $bins $bx,$by] } {
-        foreach other [dict get $bins $bx,$by] {
-          set obox [$other getBBox]
-          if { [$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1 } {
-            lappend near $other
-          }
-        }
-      }
-    }
-  }
-  foreach other [lsort -unique $near] {
-    foreach iterm [$other getITerms] {
+if { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all" } {
+  global_route -end_incremental
+  ::eco_route_all $drc_report eco
+} else {
+  # reroute their nets
+  set rerouted {}
+  dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+      if { $net == "NULL" || [$net isSpecial] } {
         continue
       }
-      set key [string map {\\ {}} [$net getName]]
-      if { [dict exists $rerouted $key] } {
-        continue
-      }
-      dict set rerouted $key 1
-      incr neighbours
+      dict set rerouted [string map {\\ {}} [$net getName]] 1
       set wire [$net getWire]
       if { $wire != "NULL" } {
         odb::dbWire_destroy $wire
       }
     }
   }
-}
-puts "eco: rerouting [dict size $rerouted] nets, $neighbours of them neighbours' nets"
-global_route -end_incremental
-
-# The router assigns every net that has guides to tracks again, over the wires it already
-# has: with all guides kept, the slice's first pass ended with 19,289 markers and the
-# top's with 25,884. The untouched nets therefore lose their guides; they are kept here
-# for a net that DRT-1231 below adds.
-set kept_guides {}
-set cleared 0
-foreach net [$block getNets] {
-  set name [string map {\\ {}} [$net getName]]
-  if { [dict exists $rerouted $name] } { continue }
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-  }
-  if { [llength $guides] } {
-    dict set kept_guides $name $guides
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco: guides cleared on $cleared untouched nets"
-
-# The clock nets' non-default rule (double spacing) is lifted for the route and set again
-# after it. Read back from the database, the clock wires' tapered pin segments are held to
-# the rule's spacing: on the front end some 500 of the first pass's markers were these,
-# which the base route had not counted and no repair pass cleared. The rule changes no
-# width, so the clock wires stay as they are.
-set ndr_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if { $rule != "NULL" } {
-    lappend ndr_nets [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-puts "eco: non-default rule lifted from [llength $ndr_nets] nets for the route"
-
-# detailed routing, until it is clean or ECO_DROUTE_END_ITER passes have run. It can stop
-# with DRT-1231 on a pin of a net that the ECO did not touch; that net's wire is then
-# destroyed as well, its guides come back, and the router runs again.
-set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 20}]
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-while { true } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1 } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
-    error $message
-  }
-  set net [[$block findITerm $pin_name] getNet]
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    error "eco: DRT-1231 again on $pin_name, whose net [$net getName] has no wire left"
-  }
-  puts "eco: DRT-1231 on $pin_name, rerouting [$net getName]"
-  set name [string map {\\ {}} [$net getName]]
-  if { [dict exists $kept_guides $name] } {
-    foreach guide [dict get $kept_guides $name] {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
+  # and the signal nets of the cells within ECO_HALO_UM (1 um) of them, whose wires can block
+  # the new and moved pins: on the front end, with only the changed cells' own nets rerouted,
+  # eight shorts and spacing markers against such wires stayed through ten passes. Each of
+  # these nets keeps the guides of the flow's global route and is routed again from them;
+  # clock nets are left as they are. On the slice, 1 um took in 16,747 nets.
+  set halo [ord::microns_to_dbu [expr {[info exists ::env(ECO_HALO_UM)] ? $::env(ECO_HALO_UM) : 1.0}]]
+  set bin [ord::microns_to_dbu 5.0]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for { set bx [expr {[$box xMin] / $bin}] } { $bx <= [$box xMax] / $bin } { incr bx } {
+      for { set by [expr {[$box yMin] / $bin}] } { $by <= [$box yMax] / $bin } { incr by } {
+        dict lappend bins $bx,$by $inst
+      }
     }
-    dict unset kept_guides $name
   }
-  odb::dbWire_destroy $wire
-  dict set rerouted [string map {\\ {}} [$net getName]] 1
-}
+  set neighbours 0
+  dict for {name inst} $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    set near {}
+    for { set bx [expr {$x0 / $bin}] } { $bx <= $x1 / $bin } { incr bx } {
+      for { set by [expr {$y0 / $bin}] } { $by <= $y1 / $bin } { incr by } {
+        if { [dict exists $bins $bx,$by] } {
+          foreach other [dict get $bins $bx,$by] {
+            set obox [$other getBBox]
+            if { [$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1 } {
+              lappend near $other
+            }
+          }
+        }
+      }
+    }
+    foreach other [lsort -unique $near] {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+          continue
+        }
+        set key [string map {\\ {}} [$net getName]]
+        if { [dict exists $rerouted $key] } {
+          continue
+        }
+        dict set rerouted $key 1
+        incr neighbours
+        set wire [$net getWire]
+        if { $wire != "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  puts "eco: rerouting [dict size $rerouted] nets, $neighbours of them neighbours' nets"
+  global_route -end_incremental
 
-source $::env(FLOW_DIR)/eco_rounds.tcl
-::eco_marker_rounds $drc_report $end_iter kept_guides rerouted eco
+  # The router assigns every net that has guides to tracks again, over the wires it already
+  # has: with all guides kept, the slice's first pass ended with 19,289 markers and the
+  # top's with 25,884. The untouched nets therefore lose their guides; they are kept here
+  # for a net that DRT-1231 below adds.
+  set kept_guides {}
+  set cleared 0
+  foreach net [$block getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if { [dict exists $rerouted $name] } { continue }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    if { [llength $guides] } {
+      dict set kept_guides $name $guides
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco: guides cleared on $cleared untouched nets"
 
-foreach pair $ndr_nets {
-  lassign $pair net rule
-  $net setNonDefaultRule $rule
+  # The clock nets' non-default rule (double spacing) is lifted for the route and set again
+  # after it. Read back from the database, the clock wires' tapered pin segments are held to
+  # the rule's spacing: on the front end some 500 of the first pass's markers were these,
+  # which the base route had not counted and no repair pass cleared. The rule changes no
+  # width, so the clock wires stay as they are.
+  set ndr_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" } {
+      lappend ndr_nets [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: non-default rule lifted from [llength $ndr_nets] nets for the route"
+
+  # detailed routing, until it is clean or ECO_DROUTE_END_ITER passes have run. It can stop
+  # with DRT-1231 on a pin of a net that the ECO did not touch; that net's wire is then
+  # destroyed as well, its guides come back, and the router runs again.
+  set end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 20}]
+  while { true } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1 } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name] } {
+      error $message
+    }
+    set net [[$block findITerm $pin_name] getNet]
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      error "eco: DRT-1231 again on $pin_name, whose net [$net getName] has no wire left"
+    }
+    puts "eco: DRT-1231 on $pin_name, rerouting [$net getName]"
+    set name [string map {\\ {}} [$net getName]]
+    if { [dict exists $kept_guides $name] } {
+      foreach guide [dict get $kept_guides $name] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
+      dict unset kept_guides $name
+    }
+    odb::dbWire_destroy $wire
+    dict set rerouted [string map {\\ {}} [$net getName]] 1
+  }
+
+  ::eco_marker_rounds $drc_report $end_iter kept_guides rerouted eco
+
+  foreach pair $ndr_nets {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
 }
 
 # violations on the rerouted nets

@@ -69,3 +69,44 @@ proc ::eco_marker_rounds { drc_report end_iter kept_guides_name rerouted_name ta
     detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
   }
 }
+
+# The whole route again, for ECO_REROUTE = all. Every net loses its wire and keeps its
+# guides: those of the flow's global route, or of the ECO's incremental round for the nets
+# that it changed, and the clock nets keep their non-default rule. The router then starts
+# as the flow's own detailed route did (scripts/detail_route.tcl in ORFS: the same pass
+# limit and antenna repair), on the guides from which that route ended clean. An ECO route
+# of the changed nets and their neighbours alone kept 12 to 14 markers on the slice and 14
+# on the front end (runs/route_partitions_5.rst), among them shorts against wires that no
+# pass may move.
+proc ::eco_route_all { drc_report tag } {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "$tag: every net's wire destroyed ($destroyed), guides kept; routing the whole level again"
+  set end_iter 64
+  if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne "" } {
+    set end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  set route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
+  detailed_route {*}$route_args
+  set antenna_iters 5
+  if { [info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] && $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) ne "" } {
+    set antenna_iters $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+  }
+  set round 0
+  while { $round < $antenna_iters && [check_antennas] } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+  }
+  puts "$tag: the whole route ended with [drt::detailed_route_num_drvs] violations after $round antenna rounds"
+}

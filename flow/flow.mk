@@ -84,6 +84,8 @@ flow-digests:
 # second (runs/route_partitions_5.rst). The list stays empty; a level's halo is set here.
 FLOW_ECO_LEVELS =
 FLOW_ECO_HALO_UM_dru_slice = 0.3
+# ECO_REROUTE = all routes the whole level again from its guides (flow/eco_rounds.tcl).
+FLOW_ECO_REROUTE = all
 
 # per-level rules
 define FLOW_LEVEL_RULES
@@ -102,7 +104,7 @@ $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on halo $(FLOW_ECO_HALO_UM_$(1)),off))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE),off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -160,7 +162,7 @@ ifeq ($(filter $(1),$(FLOW_ECO_LEVELS)),)
 	  cp $(call FLOW_RESULTS,$(1))/6_0_routed.$$$$x $(call FLOW_RESULTS,$(1))/6_final.$$$$x; done
 else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
-	$(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) \
+	$(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) ECO_REROUTE=$(FLOW_ECO_REROUTE) \
 	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc
