@@ -27,14 +27,23 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 # the platform's layer resistance and capacitance, for the wires of new and moved cells
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Fillers come out before any parasitics exist: removing one disconnects its supply pins,
+# which once the estimator is set up marks the supply nets stale (EST-0104 in the first
+# repair), as in eco/eco.tcl.
+remove_fillers
+# The estimate comes first, for the nets that the repairs change: without it the repairs
+# timed those nets on wire-load models (EST-0027), and on the slice of commit 667513a a
+# repair to +2.2 ps read -22.0 ps once routed and extracted (runs/route_partitions_6.rst).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $base_dir/6_0_routed.spef
 }
+# the changed nets no longer match the SPEF
+suppress_message STA 1651
 set_dont_use $::env(DONT_USE_CELLS)
 eco_figures before
 
-# open the routing
-remove_fillers
+# open the routing (the fillers went out before the estimate)
 source $::env(FASTROUTE_TCL)
 # the adjustment that grt_pre.tcl gave the first global routing
 set adjustment 0.18

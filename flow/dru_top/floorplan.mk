@@ -48,11 +48,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # spine (188 um, 37 fF) in the same database; grt_pre.tcl passes the flag to its own
 # incremental rounds too.
 export ENABLE_RESISTANCE_AWARE = 1
-# On the partitions of commit 667513a the first route ended with 18 tracks of overflow
-# (11 on M6) in the spine's gcells west of its middle, at 16.4% usage overall, and the
-# router proposed less adjustment (GRT-0704); run 9 had ended with none at 18%. The top
-# takes 15% (grt_pre.tcl).
-export FLOW_LAYER_ADJUSTMENT = 0.15
+# M6 and M7 are routed without derating (dru_top/grt_pre.tcl), since the first route on
+# the partitions of commit 667513a overflowed by one track along an M6 strap row.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dru_top/grt_pre.tcl
 # The repairs after global routing run in grt_post.tcl, whose incremental rounds allow
 # congestion; ORFS's own rounds stopped run 8 on GRT-0116 (runs/grt_dru_top_8.rst).
 export SKIP_INCREMENTAL_REPAIR = 1
