@@ -300,6 +300,7 @@ proc neighbours_of { insts } {
 }
 if { [llength $resized] } {
   set unplaced [legalize $resized 12 1]
+  set first_unplaced $unplaced
   if { [llength $unplaced] } {
     # On the front end of commit 667513a one of 47 resized cells found no room so
     # (runs/route_partitions_5.rst). The A0 cells within 3 um of it may then give way,
@@ -309,19 +310,27 @@ if { [llength $resized] } {
     set unplaced [legalize [lsort -unique [concat $resized $near]] 12 1]
   }
   if { [llength $unplaced] } {
-    # A resize that still finds no room is undone: the bound stands, the repair loses it.
-    foreach inst $unplaced {
-      set name [$inst getName]
-      if { [dict exists $changed $name] && [dict exists $masters $name] } {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-        dict unset changed $name
-        set resized [lsearch -all -inline -not -exact $resized $inst]
-        puts "b0: resize of $name undone, since it found no room within the bound"
+    # A resize that still finds no room is undone, so the bound stands and the repair
+    # loses that resize. The cells undone are those that failed with their neighbours
+    # locked and any resized cell that failed beside the neighbours; the rest are then
+    # legalized alone again, as in the first attempt. On the slice of commit 667513a, 10
+    # of 297 resized cells found no room, and with their neighbours free 29 cells, A0
+    # cells among them, found none.
+    set undo [lsort -unique [concat $first_unplaced $unplaced]]
+    for { set round 1 } { [llength $undo] && $round <= 3 } { incr round } {
+      foreach inst $undo {
+        set name [$inst getName]
+        if { [dict exists $changed $name] && [dict exists $masters $name] } {
+          $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+          dict unset changed $name
+          set resized [lsearch -all -inline -not -exact $resized $inst]
+          puts "b0: resize of $name undone, since it found no room within the bound"
+        }
       }
+      set undo [legalize $resized 12 1]
     }
-    set unplaced [legalize [lsort -unique [concat $resized $near]] 12 1]
-    if { [llength $unplaced] } {
-      error "b0: [llength $unplaced] cells could not be legalized within 12 sites and a row"
+    if { [llength $undo] } {
+      error "b0: [llength $undo] cells could not be legalized within 12 sites and a row"
     }
   }
 }
