@@ -19,7 +19,9 @@
 # grt_pre.tcl sources this file twice: before global routing, on placement parasitics
 # (::balance_parasitics = placement, the default), and again once the nets are globally
 # routed (global_routing), where each round's pads are legalized and routed incrementally
-# before the next measurement.
+# before the next measurement. The sign-off ECO (flow/eco.tcl) sources it a third time on
+# the extracted parasitics of the routed top (routed), inside its own incremental round,
+# which legalizes and routes the new pads with the repairs' cells.
 source /opt/signoff/sdc.tcl
 if { ![info exists ::balance_parasitics] } {
   set ::balance_parasitics placement
@@ -94,7 +96,11 @@ proc ::balance_head { iterm } {
 
 # {head {corner ps}}: the mean arrival of each head's sinks, insertion included
 proc ::balance_measure { } {
-  estimate_parasitics -$::balance_parasitics
+  # routed: the extracted parasitics are read already, and the estimator set up for the
+  # nets of new pads (flow/eco.tcl)
+  if { $::balance_parasitics != "routed" } {
+    estimate_parasitics -$::balance_parasitics
+  }
   set all [::clock_arrival::latencies {}]
   set sums [dict create]
   dict for {pin corners} [dict get $all clk] {
@@ -173,7 +179,7 @@ proc ::balance_score { corners } {
 }
 set tolerance $::env(FLOW_CLOCK_BALANCE_PS)
 set pad_master BUFx4f_ASAP7_75t_L
-set prefix [expr {$::balance_parasitics == "placement" ? "clk_pad_" : "clk_rpad_"}]
+set prefix [dict get {placement clk_pad_ global_routing clk_rpad_ routed clk_epad_} $::balance_parasitics]
 set pads 0
 for { set round 1 } { $round <= 12 } { incr round } {
   set means [::balance_measure]

@@ -51,7 +51,20 @@ if { [info exists ::env(FLOW_LAYER_ADJUSTMENT)] } {
   set adjustment $::env(FLOW_LAYER_ADJUSTMENT)
 }
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $adjustment
-global_route -start_incremental
+# a level's own adjustments on some layers (the top's M6 and M7, dru_top/grt_pre.tcl)
+if { [info exists ::env(ECO_LAYER_ADJUSTMENTS)] } {
+  foreach {layer value} $::env(ECO_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $value
+  }
+}
+# With ECO_REROUTE = all the repairs run with no global routes open and the level gets a
+# fresh global route after them (below): with the incremental round open, the resizer
+# takes the parasitics of the nets it changes from the global router, and on the top it
+# stopped twice with GRT-0703 in the setup repair (runs/route_dru_top_6.rst).
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+if { !$reroute_all } {
+  global_route -start_incremental
+}
 
 set block [ord::get_db_block]
 set masters {}
@@ -71,13 +84,66 @@ foreach net [$block getNets] {
 }
 puts "eco: $freed nets free for the repair again"
 
+source $::env(FLOW_DIR)/eco_rounds.tcl
+
+# The top's heads balanced again on the extracted parasitics (clock_balance.tcl). Run 10
+# was balanced within 33.2 ps at SS on the global routes' estimate, but once routed the
+# top's registers on clk_tap_column were clocked at 622 ps at SS and u_slice2's registers
+# at 718 ps (its pin at 386 ps and 332 ps inside), and u_slice2/fill_ready missed setup
+# into u_fill_router.u_skid by 94.7 ps (runs/route_dru_top_6.rst).
+if { [info exists ::env(FLOW_CLOCK_BALANCE_PS)] } {
+  set ::balance_parasitics routed
+  set ::balance_route_args {}
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  # the budgets count from the balanced tree's mean arrival
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  eco_figures balanced
+}
+
+# A cell of the clock tree: its inputs are clock pins and it drives no data pin.
+proc ::eco_clock_tree_cell { inst } {
+  set clock_inputs 0
+  set data_pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    if { [$net getSigType] ne "CLOCK" } {
+      incr data_pins
+    } elseif { ![$iterm isOutputSignal] } {
+      incr clock_inputs
+    }
+  }
+  return [expr {$clock_inputs > 0 && $data_pins == 0}]
+}
+
+# The clock tree's cells are held out of the data repairs, as in eco/eco.tcl: on the
+# slice the setup repair stopped with GRT-0703 once the estimate was set up.
+set held_clock {}
+foreach inst [$block getInsts] {
+  if { ![$inst isDoNotTouch] && [::eco_clock_tree_cell $inst] } {
+    $inst setDoNotTouch 1
+    lappend held_clock $inst
+  }
+}
+puts "eco: [llength $held_clock] clock-tree cells held"
+
 # repairs on the routed parasitics: transitions and loads first, then setup to 5 ps (the
 # routed slack that a trial on the front end reached with it), then hold with the margin
 # of every earlier repair (flow/common.mk)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Pin swaps are left out: on the top's ECO the setup repair reached +1.3 ps and then
+# stopped with GRT-0703 (no routing segment at a pin's position), once two pins had
+# been swapped on routed nets.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -verbose
 eco_figures repaired
+
+foreach inst $held_clock {
+  $inst setDoNotTouch 0
+}
 
 # added and resized cells
 set changed {}
@@ -117,8 +183,28 @@ check_placement
 source $::env(FLOW_DIR)/eco_rounds.tcl
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 set rerouted {}
-if { [info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all" } {
-  global_route -end_incremental
+if { $reroute_all } {
+  # every net unrouted first, since the global router keeps a net that has wires as it is
+  # (on the top it routed 0.6% of the demand), then the first global route as ORFS's
+  # global_route.tcl runs it
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: every net's wire destroyed ($destroyed) for a fresh global route"
+  pin_access
+  set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+  if { [info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) ne "" } {
+    set grt_args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
+    lappend grt_args -resistance_aware
+  }
+  global_route {*}$grt_args -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
   ::eco_route_all $drc_report eco
 } else {
   # reroute their nets

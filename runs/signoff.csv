@@ -17,6 +17,25 @@ dru_frontend,setup_slack_ns,0.001234
 dru_frontend,synth_cells,31087
 dru_frontend,timed_endpoints,32832
 dru_frontend,wire_length_um,187252
+dru_frontend-b0,b0_cells_added_pct,1.41912
+dru_frontend-b0,bench_head_latency_max,156
+dru_frontend-b0,bench_lanes,2
+dru_frontend-b0,bench_peak_cycles_per_query,256
+dru_frontend-b0,bench_sustained_cycles_per_query,256
+dru_frontend-b0,bench_window_load_cycles,2299
+dru_frontend-b0,cell_area_um2,6248.7
+dru_frontend-b0,core_area_um2,9597.49
+dru_frontend-b0,die_area_um2,10164
+dru_frontend-b0,excepted_endpoints,1080
+dru_frontend-b0,exceptions,10
+dru_frontend-b0,hold_slack_ns,0.00378
+dru_frontend-b0,max_delays_ns,10.909
+dru_frontend-b0,period_ns,0.909
+dru_frontend-b0,power_mw,6.96247
+dru_frontend-b0,setup_slack_ns,0.001977
+dru_frontend-b0,synth_cells,31087
+dru_frontend-b0,timed_endpoints,32832
+dru_frontend-b0,wire_length_um,187519
 dru_slice,bench_head_latency_max,156
 dru_slice,bench_lanes,2
 dru_slice,bench_peak_cycles_per_query,256
@@ -40,19 +59,19 @@ dru_top,bench_lanes,2
 dru_top,bench_peak_cycles_per_query,256
 dru_top,bench_sustained_cycles_per_query,256
 dru_top,bench_window_load_cycles,2299
-dru_top,cell_area_um2,2593.55
+dru_top,cell_area_um2,2170.51
 dru_top,core_area_um2,97836.3
 dru_top,die_area_um2,99311.9
 dru_top,excepted_endpoints,624
 dru_top,exceptions,18
 dru_top,head_latency_cycles_x_lanes,312
-dru_top,hold_slack_ns,-0.022436
+dru_top,hold_slack_ns,-0.005806
 dru_top,max_delays_ns,10.909
 dru_top,peak_query_cycles_x_lanes,512
 dru_top,period_ns,0.909
-dru_top,power_mw,440.484
-dru_top,setup_slack_ns,-0.267773
+dru_top,power_mw,439.292
+dru_top,setup_slack_ns,-0.094721
 dru_top,sustained_query_cycles_x_lanes,512
 dru_top,synth_cells,9491
 dru_top,timed_endpoints,12090
-dru_top,wire_length_um,311340
+dru_top,wire_length_um,262155

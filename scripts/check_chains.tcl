@@ -11,9 +11,12 @@ proc miss { message } {
   incr misses
 }
 
-# clock port behind a clock pin, through buffers and clock gates
+# clock port behind a clock pin, through buffers and clock gates. The bound only stops a
+# loop: the top's clock reaches a port register through its trunk, the balance's delay
+# chains and the tree, 43 stages on the top of commit 8dbfeec, where a bound of 32 read
+# 1,597 flops as clocked from nothing.
 proc clock_port { net } {
-  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < 1024 && $net != "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] == "INPUT" } {
         return [$bterm getName]
@@ -32,6 +35,9 @@ proc clock_port { net } {
       }
     }
     set net $next
+  }
+  if { $net != "NULL" } {
+    return "(no port within 1024 stages)"
   }
   return ""
 }
