@@ -78,8 +78,12 @@ session as well, because an input delay with a reference pin cannot be replaced.
 Legalization runs with every unchanged cell locked. The resized cells go first, each
 within 12 sites and a row (0.92 um at most). A resized cell that finds no room so lets
 the A0 cells within 3 um of it give way, within the same bound, apart from the clock
-tree's cells, fixed cells and the drivers of the SRAM nets; a resize that still finds no
-room is undone. Letting every cell of the level move instead left 168 cells unplaced on
+tree's cells, fixed cells and the drivers of the SRAM nets. If that fails too, the
+resizes of the cells that failed in either attempt are undone and the other resized
+cells are legalized alone again (10 of 297 on the slice). A failed attempt leaves cells
+moved, so every cell goes back to A0's location and orientation before the next; with
+the orientation left out, 78 cells on the slice stood flipped on their rows (``PSM-0069``
+in ORFS's report). Letting every cell of the level move instead left 168 cells unplaced on
 the front end. The added cells go last, as far as needed. With ``ECO_REROUTE = all``
 (the setting in ``eco.mk``) every net then loses its wire and keeps its guides, those of
 A0's global route or of the ECO's incremental round for the nets that changed, and the

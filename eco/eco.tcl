@@ -220,14 +220,18 @@ set statuses {}
 set places {}
 foreach inst [$block getInsts] {
   dict set statuses $inst [$inst getPlacementStatus]
-  dict set places $inst [$inst getLocation]
+  dict set places $inst [list {*}[$inst getLocation] [$inst getOrient]]
 }
 # A failed attempt leaves some cells moved: they go back where A0 had them.
 proc restore_places {} {
   global places
+  # the orientation too: a cell moved to the next row comes back flipped otherwise, with
+  # its supply pins on the other rails (78 cells on the slice's B0, PSM-0069 in its report)
   dict for {inst place} $places {
-    if { [$inst getLocation] ne $place } {
-      $inst setLocation {*}$place
+    lassign $place x y orient
+    if { [list {*}[$inst getLocation] [$inst getOrient]] ne $place } {
+      $inst setOrient $orient
+      $inst setLocation $x $y
     }
   }
 }
@@ -347,7 +351,7 @@ check_placement
 # A0 cells that gave way are changed too, for their nets' route.
 set moved 0
 dict for {inst place} $places {
-  if { ![dict exists $changed [$inst getName]] && [$inst getLocation] ne $place } {
+  if { ![dict exists $changed [$inst getName]] && [list {*}[$inst getLocation] [$inst getOrient]] ne $place } {
     dict set changed [$inst getName] $inst
     incr moved
   }

@@ -44,7 +44,8 @@ FLOW_GRT_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/constrai
 FLOW_ROUTE_IN = $(FLOW_COMMON)
 FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(call FLOW_RESULTS,$(p))/6_final.gds))
 # A level outside FLOW_ECO_LEVELS only copies its flow finish, so the script is no input of it.
-FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc)
+FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc \
+  $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl))
 FLOW_VIEWS = $(foreach p,$(FLOW_PARTITIONS),$(addprefix $(call FLOW_RESULTS,$(p))/$(p),.lef _slow.lib _fast.lib _typ.lib) \
   $(FLOW_BUILD)/abstract/$(p).v)
 FLOW_REPORT_IN = $(FLOW_ROOT)/flow/place_report.tcl $(FLOW_ROOT)/flow/image.tcl \
@@ -86,6 +87,8 @@ FLOW_ECO_LEVELS =
 FLOW_ECO_HALO_UM_dru_slice = 0.3
 # ECO_REROUTE = all routes the whole level again from its guides (flow/eco_rounds.tcl).
 FLOW_ECO_REROUTE = all
+# the top's own global-routing adjustments (dru_top/grt_pre.tcl), for the ECO's fresh route
+FLOW_ECO_LAYER_ADJUSTMENTS_dru_top = M6 0 M7 0
 
 # per-level rules
 define FLOW_LEVEL_RULES
@@ -104,7 +107,7 @@ $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE),off))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1)),off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -163,6 +166,7 @@ ifeq ($(filter $(1),$(FLOW_ECO_LEVELS)),)
 else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
 	$(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) ECO_REROUTE=$(FLOW_ECO_REROUTE) \
+	  $(if $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1)),ECO_LAYER_ADJUSTMENTS="$(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))") \
 	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc

@@ -119,5 +119,17 @@ installed: ``FLOW_ECO_LEVELS`` stays empty.
    +5.7 ps at SS and hold +11.1 ps at FF on the estimate, 0 transitions, 284 cells added
    and 40 resized. The global router kept every net that still had wires (0.6% of the
    demand routed), so the run was stopped.
-4. Every wire destroyed before the fresh global route: 0 overflow at 10.1% usage; its
-   detailed route and figures follow below.
+4. Every wire destroyed before the fresh global route: 0 overflow at 10.1% usage; the
+   detailed route ended clean. The script's own extraction after it::
+
+      eco before     setup -94.7 ps at SS, hold -14.6 ps at FF, 87 transitions
+                     (its own timing on run 10's SPEF with both corners loaded)
+      eco balanced   11 delay buffers, heads within 32.6 ps at SS and 29.2 ps at FF;
+                     setup -77.3 ps, hold -4.6 ps
+      eco repaired   setup +5.7 ps at SS, hold +11.1 ps at FF, no transition over, on
+                     the SPEF and the estimate; 284 cells added, 40 resized
+      eco after      setup -56.7 ps at SS, hold -6.0 ps at FF, 59 transitions
+
+   The fresh route lays every wire again, the trunk's and the tree's too, so the routed
+   figures move by tens of picoseconds from what the repairs saw: 62 ps of setup here.
+   No sign-off run was made on this trial, and it is not installed.

@@ -56,3 +56,11 @@ route_dru_slice_5,dru_slice,signoff (flow finish; SIGNOFF OPEN: slack and electr
 eco_dru_slice_1,dru_slice,sign-off ECO (halo 0.3 um; stopped with 12 to 14 route markers; not installed),2.2,n/a,6.6,n/a,14,n/a,n/a,667513a
 route_dru_frontend_5,dru_frontend,signoff (flow finish; SIGNOFF PASS),1.2,0.0,8.0,0,0,6186.2,35374,667513a
 b0_dru_frontend_2,dru_frontend,B0 ECO (502 cells added; route stopped with 14 markers; not measured),5.1,n/a,5.0,n/a,14,n/a,n/a,667513a
+grt_dru_top_10a,dru_top,grt stopped on GRT-0116 (18 tracks over at 18% adjustment; partitions of 667513a),n/a,n/a,n/a,18,n/a,n/a,n/a,a67321a
+grt_dru_top_10b,dru_top,grt stopped on GRT-0116 (48 tracks over at 15% adjustment),n/a,n/a,n/a,48,n/a,n/a,n/a,a67321a+trial
+route_dru_top_10,dru_top,routed and signed off (SIGNOFF FAIL: pending clocks row; open slack electrical ir levels),-94.7,-12870.0,-5.8,0,0,2170.5,15759,8dbfeec
+eco_dru_slice_2,dru_slice,sign-off ECO whole reroute (repairs timed changed nets on wire-load models; after -22.0),-22.0,n/a,6.5,n/a,0,n/a,n/a,25d0303+scratch
+eco_dru_slice_3,dru_slice,sign-off ECO with the estimate (setup repair stalled at -7.5 then GRT-0703; stopped),-7.5,n/a,n/a,n/a,n/a,n/a,n/a,8dbfeec+scratch
+b0_dru_frontend_3,dru_frontend,B0 ECO whole reroute; SIGNOFF PASS dru_frontend-b0,2.0,0.0,3.8,0,0,6248.7,35876,1e4cca3
+b0_dru_slice_3,dru_slice,B0 ECO whole reroute (route clean; report stopped on PSM-0069: 78 cells flipped by the legalization restore),-27.8,n/a,-6.0,0,0,n/a,n/a,1e4cca3
+eco_dru_top_1,dru_top,sign-off ECO trial on run 10 (routed balance; repairs; fresh global and detailed route clean; not signed off),-56.7,n/a,-6.0,0,0,n/a,n/a,7eb56f3+scratch
