@@ -79,10 +79,13 @@ flow-digests:
 #
 # The slice of commit 667513a routed clean with setup at -23.1 ps at SS over 120 endpoints
 # in six small groups and one hold miss of -1.2 ps at FF. The ECO on it, with a halo of
-# 0.3 um (1 um took in a third of its nets, runs/eco_route_1.rst), repaired to +2.2 ps
-# and +6.6 ps, but its route kept 12 to 14 markers through 20 passes and a round of
-# eco_rounds.tcl, shorts on M2 between rerouted nets among them, and was stopped in the
-# second (runs/route_partitions_5.rst). The list stays empty; a level's halo is set here.
+# 0.3 um (1 um took in a third of its nets, runs/eco_route_1.rst), kept 12 to 14 markers
+# through 20 passes and a round of eco_rounds.tcl, shorts on M2 between rerouted nets among
+# them, and was stopped (runs/route_partitions_5.rst); its repair to +2.2 ps had timed the
+# changed nets on wire-load models. Routed whole (FLOW_ECO_REROUTE = all), the slice's ECO
+# and the top's trial on run 10 routed clean, but lost 24 and 62 ps of setup against
+# the repairs' estimate (runs/route_partitions_6.rst, runs/route_dru_top_6.rst). The list
+# stays empty; a level's halo is set here.
 FLOW_ECO_LEVELS =
 FLOW_ECO_HALO_UM_dru_slice = 0.3
 # ECO_REROUTE = all routes the whole level again from its guides (flow/eco_rounds.tcl).
