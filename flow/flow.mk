@@ -40,12 +40,15 @@ FLOW_CTS_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/cts_pre.tcl $(FLOW_ROOT)/flow/cts
   $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_trunk.tcl)
 FLOW_GRT_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/grt_pre.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc \
   $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl) \
-  $(if $(filter dru_slice dru_top,$(1)),$(FLOW_ROOT)/flow/grt_post.tcl)
+  $(if $(filter dru_slice dru_top,$(1)),$(FLOW_ROOT)/flow/grt_post.tcl $(FLOW_ROOT)/flow/hold_branch.tcl)
 FLOW_ROUTE_IN = $(FLOW_COMMON)
 FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(call FLOW_RESULTS,$(p))/6_final.gds))
 # A level outside FLOW_ECO_LEVELS only copies its flow finish, so the script is no input of it.
-FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc \
-  $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl))
+# A level whose FLOW_ECO_MODE is vt gets flow/eco_vt.tcl instead of flow/eco.tcl.
+FLOW_ECO_VT = $(filter vt,$(FLOW_ECO_MODE_$(1)))
+FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(if $(FLOW_ECO_VT),$(FLOW_ROOT)/flow/eco_vt.tcl,\
+  $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl)) \
+  $(FLOW_ROOT)/constraints/$(1).func.sdc)
 FLOW_VIEWS = $(foreach p,$(FLOW_PARTITIONS),$(addprefix $(call FLOW_RESULTS,$(p))/$(p),.lef _slow.lib _fast.lib _typ.lib) \
   $(FLOW_BUILD)/abstract/$(p).v)
 FLOW_REPORT_IN = $(FLOW_ROOT)/flow/place_report.tcl $(FLOW_ROOT)/flow/image.tcl \
@@ -84,14 +87,31 @@ flow-digests:
 # them, and was stopped (runs/route_partitions_5.rst); its repair to +2.2 ps had timed the
 # changed nets on wire-load models. Routed whole (FLOW_ECO_REROUTE = all), the slice's ECO
 # and the top's trial on run 10 routed clean, but lost 24 and 62 ps of setup against
-# the repairs' estimate (runs/route_partitions_6.rst, runs/route_dru_top_6.rst). The list
-# stays empty; a level's halo is set here.
-FLOW_ECO_LEVELS =
+# the repairs' estimate (runs/route_partitions_6.rst, runs/route_dru_top_6.rst); a
+# level's halo is set here.
+#
+# A level with FLOW_ECO_MODE = vt gets an ECO of threshold-voltage swaps alone
+# (flow/eco_vt.tcl), which keeps every cell's footprint and every wire, so that the routed
+# parasitics stay those of the flow's finish. On the routed slice of commit 667513a it took
+# setup from -23.1 ps to +5.0 ps at SS with 204 swaps (runs/route_partitions_7.rst).
+FLOW_ECO_LEVELS = dru_slice dru_top
+FLOW_ECO_MODE_dru_slice = vt
+FLOW_ECO_MODE_dru_top = vt
 FLOW_ECO_HALO_UM_dru_slice = 0.3
 # ECO_REROUTE = all routes the whole level again from its guides (flow/eco_rounds.tcl).
 FLOW_ECO_REROUTE = all
 # the top's own global-routing adjustments (dru_top/grt_pre.tcl), for the ECO's fresh route
 FLOW_ECO_LAYER_ADJUSTMENTS_dru_top = M6 0 M7 0
+
+# Hold on a path's own branch after the repairs of grt_post.tcl, to this many ps
+# (flow/hold_branch.tcl). The slice's input paths into u_schedule.incoming were left at
+# -26.9 ps of hold on the estimate, where setup gave the repair no room in front of the
+# endpoint (runs/route_partitions_7.rst). On the top the clock branches' estimate missed
+# the routed arrivals by up to 24 ps (spine_east 22 ps late), and result_tready, whose
+# estimate gave +11 ps, read -5.8 ps routed (runs/route_dru_top_7.rst): its target is 30 ps
+# wherever setup has room for it.
+FLOW_HOLD_BRANCH_PS_dru_slice = 11
+FLOW_HOLD_BRANCH_PS_dru_top = 30
 
 # per-level rules
 define FLOW_LEVEL_RULES
@@ -104,13 +124,13 @@ $(FLOW_STAMPS)/$(1)/place.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/cts.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_CTS_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/grt.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_GRT_IN,$(1)))
+	$$(call flow_digest,$(call FLOW_GRT_IN,$(1)),$(if $(FLOW_HOLD_BRANCH_PS_$(1)),hold branch $(FLOW_HOLD_BRANCH_PS_$(1))))
 $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_ROUTE_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1)),off))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt,halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -140,7 +160,7 @@ $(FLOW_STAMPS)/$(1)/cts.done: $(FLOW_STAMPS)/$(1)/cts.sha $(FLOW_STAMPS)/$(1)/pl
 
 $(FLOW_STAMPS)/$(1)/grt.done: $(FLOW_STAMPS)/$(1)/grt.sha $(FLOW_STAMPS)/$(1)/cts.done
 	$(call ORFS,$(1)) clean_route
-	$(call ORFS,$(1)) do-5_1_grt
+	$(if $(FLOW_HOLD_BRANCH_PS_$(1)),FLOW_HOLD_BRANCH_PS=$(FLOW_HOLD_BRANCH_PS_$(1))) $(call ORFS,$(1)) do-5_1_grt
 	touch $$@
 
 $(FLOW_STAMPS)/$(1)/route.done: $(FLOW_STAMPS)/$(1)/route.sha $(FLOW_STAMPS)/$(1)/grt.done
@@ -168,9 +188,13 @@ ifeq ($(filter $(1),$(FLOW_ECO_LEVELS)),)
 	  cp $(call FLOW_RESULTS,$(1))/6_0_routed.$$$$x $(call FLOW_RESULTS,$(1))/6_final.$$$$x; done
 else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
+ifneq ($(FLOW_ECO_VT),)
+	$(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
+else
 	$(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) ECO_REROUTE=$(FLOW_ECO_REROUTE) \
 	  $(if $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1)),ECO_LAYER_ADJUSTMENTS="$(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))") \
 	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
+endif
 	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc
 	for x in odb def gds v spef sdc; do \

@@ -13,6 +13,11 @@ estimate_parasitics -global_routing
 repair_design_helper
 estimate_parasitics -global_routing
 repair_timing_helper
+# hold on a path's own branch, where the repair left an endpoint short (FLOW_HOLD_BRANCH_PS
+# from flow/flow.mk)
+if { [info exists ::env(FLOW_HOLD_BRANCH_PS)] } {
+  source $::env(FLOW_DIR)/hold_branch.tcl
+}
 # An incremental round that changed nothing and was allowed congestion has left the
 # router without routes for the estimate (EST-0005, on the top's trial after run 8), so
 # the closing report is only attempted.

@@ -15,8 +15,12 @@ export UTILIZATION_TARGET = 52
 # The fill and coefficient pins stood packed from 8.6 to 44 um, so the top's M5 power
 # straps could not cross the spine there, and the fill router's registers beside them
 # dropped 5.0% (runs/route_dru_top_3.rst). Four 2 um gaps in that run take the top's
-# straps (flow/dru_top/pdn.tcl).
-export PLACE_PINS_ARGS = -exclude bottom:16-18 -exclude bottom:24-26 -exclude bottom:32-34 -exclude bottom:40-42
+# straps (flow/dru_top/pdn.tcl). The next gap along the edge then ran from 41 to 68 um, and
+# the top's spine under it dropped 2.14% on VDD and 2.46% on VSS at 47 to 62 um of the
+# slice, its cells 13 um of M1 and M2 rail from the nearest M5 strap (top run 10,
+# runs/route_dru_top_6.rst): two more gaps there.
+export PLACE_PINS_ARGS = -exclude bottom:16-18 -exclude bottom:24-26 -exclude bottom:32-34 -exclude bottom:40-42 \
+  -exclude bottom:50-52 -exclude bottom:58-60
 
 # placement
 # At 0.66 the placer packed the accumulators, the scaling and the result buffers into the

@@ -6,6 +6,27 @@
 # credit against the capture register, so 25 ps of hold at FF cost about 45 ps of setup
 # at SS, where the path had 85 ps, and the margin of 40 ps left too little room for it
 # (runs/grt_dru_top_9.rst). The round below may use setup down to the smaller margin.
+#
+# The repairs read the global routes with the platform's layer resistance and capacitance
+# scaled by 1.3 first. Run 10's routed top, extracted, against a fresh global route of the
+# same netlist with the platform's figures: the routed wires of its long nets carried 10 to
+# 54% more capacitance than the estimate, and on the 673 endpoints within 50 ps of failing
+# the routed slack was 95 ps worse at the median (128 ps at the tenth percentile), with
+# u_slice2/fill_ready into the fill router's skid at -94.7 ps routed and +58.6 ps
+# estimated. Scaled by 1.3 the gap there is 34 ps at the median, which the setup margin of
+# 40 ps covers; at 1.45 it closed, but typical paths then read 14 ps pessimistic. The clock
+# branches' error (within 24 ps either way) does not follow the scale
+# (runs/route_dru_top_7.rst).
+set ::grt_rc_scale 1.3
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if { [regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c] } {
+    set_layer_rc -layer $layer -resistance [expr {$r * $::grt_rc_scale}] \
+      -capacitance [expr {$c * $::grt_rc_scale}]
+    utl::info FLW 747 "Global-route estimate of $layer: R and C scaled by $::grt_rc_scale"
+  }
+}
+close $rc_file
 source $::env(FLOW_DIR)/grt_post.tcl
 
 set setup_margin $::env(SETUP_SLACK_MARGIN)
