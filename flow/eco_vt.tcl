@@ -3,7 +3,7 @@
 #
 # A swap between the R, L and SL flavours of an ASAP7 cell keeps its footprint and its
 # pins, so the routed wires and the extracted parasitics stay valid and no net is routed
-# again. The routed ECOs of flow/eco.tcl lost 24 ps (slice) and 62 ps (top) of setup to
+# again. The swaps are chosen here and applied to the base database by eco_vt_apply.py. The routed ECOs of flow/eco.tcl lost 24 ps (slice) and 62 ps (top) of setup to
 # the new routes (runs/route_partitions_6.rst, runs/route_dru_top_6.rst). On the routed
 # slice of commit 667513a, the setup repair below took setup from -23.1 ps to +5.0 ps at SS
 # on its own extraction with 204 swaps (runs/route_partitions_7.rst).
@@ -186,9 +186,19 @@ for { set round 1 } { $round <= 3 } { incr round } {
   if { [llength $ends] == 0 } {
     break
   }
-  set swapped 0
+  # the paths' pins first: a swap retimes the design and frees the path ends (reading one
+  # afterwards stopped the slice's run in Properties::getProperty), while the pins stay
+  set paths {}
   foreach end $ends {
-    set end_pin [get_property $end endpoint]
+    set pins {}
+    foreach point [get_property $end points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend paths [list [get_property $end endpoint] [lreverse $pins]]
+  }
+  set swapped 0
+  foreach path $paths {
+    lassign $path end_pin pins
     # the data cells of the path, from the endpoint back
     set cells {}
     # the capturing register first: its flavour sets its hold time, and its setup time
@@ -197,8 +207,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     if { $end_inst != "NULL" && [llength [::eco_vt_flavours [[$end_inst getMaster] getName]]] > 1 } {
       lappend cells $end_inst
     }
-    foreach point [lreverse [get_property $end points]] {
-      set pin [get_property $point pin]
+    foreach pin $pins {
       if { [$pin is_top_level_port] } {
         continue
       }
@@ -277,5 +286,9 @@ if { [dict size $masters] != [llength [$block getInsts]] } {
 utl::info FLW 792 "eco_vt: $changed cells swapped ($slew_swaps for transitions, $hold_swaps for hold), SLVT cells $slvt_before to $slvt_after"
 eco_vt_figures after
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The swaps go onto the base database in a session of its own (eco_vt_apply.py): in this
+# one the global router's callbacks dropped the wires of every net on a swapped cell.
+set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable] }]
+puts [exec $openroad -python -no_splash -exit $::env(FLOW_DIR)/eco_vt_apply.py \
+  $base_dir/6_0_routed.odb $::env(RESULTS_DIR)/eco_vt_swaps.txt $::env(RESULTS_DIR)/6_1_fill.odb 2>@1]
 file copy -force $base_dir/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -46,7 +46,7 @@ FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PA
 # A level outside FLOW_ECO_LEVELS only copies its flow finish, so the script is no input of it.
 # A level whose FLOW_ECO_MODE is vt gets flow/eco_vt.tcl instead of flow/eco.tcl.
 FLOW_ECO_VT = $(filter vt,$(FLOW_ECO_MODE_$(1)))
-FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(if $(FLOW_ECO_VT),$(FLOW_ROOT)/flow/eco_vt.tcl,\
+FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(if $(FLOW_ECO_VT),$(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py,\
   $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl)) \
   $(FLOW_ROOT)/constraints/$(1).func.sdc)
 FLOW_VIEWS = $(foreach p,$(FLOW_PARTITIONS),$(addprefix $(call FLOW_RESULTS,$(p))/$(p),.lef _slow.lib _fast.lib _typ.lib) \

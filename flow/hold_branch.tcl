@@ -30,30 +30,27 @@ for { set round 1 } { $round <= 3 } { incr round } {
   if { [llength $ends] == 0 } {
     break
   }
-  # the paths as names first: a timing query on a pin may free the path ends
+  # the paths' pins first: a timing query on a pin may free the path ends, while the pins
+  # stay (by name, a bus register's brackets would read as a pattern)
   set paths {}
   foreach end $ends {
-    set names {}
+    set pins {}
     foreach point [get_property $end points] {
-      lappend names [get_full_name [get_property $point pin]]
+      lappend pins [get_property $point pin]
     }
-    lappend paths [list [get_full_name [get_property $end endpoint]] [get_property $end slack] $names]
+    lappend paths [list [get_property $end endpoint] [get_property $end slack] $pins]
   }
   set plan [dict create]
   set left 0
   foreach path $paths {
-    lassign $path end_pin slack names
+    lassign $path end_pin slack pins
     set need [expr { $hold_target - $slack }]
     set count [expr { int(ceil($need / $hold_buffer_fast)) }]
     set chosen ""
     set partial ""
     set partial_count 0
-    foreach name $names {
-      set pin [get_pins -quiet $name]
-      if { $pin eq "" } {
-        continue
-      }
-      if { $name eq $end_pin || [get_property $pin direction] ne "input" } {
+    foreach pin $pins {
+      if { $pin eq $end_pin || [$pin is_top_level_port] || [get_property $pin direction] ne "input" } {
         continue
       }
       set iterm [sta::sta_to_db_pin $pin]
@@ -70,12 +67,12 @@ for { set round 1 } { $round <= 3 } { incr round } {
       }
       set room [expr { int(floor(($setup - $::env(SETUP_SLACK_MARGIN)) / $hold_buffer_slow)) }]
       if { $room >= $count } {
-        set chosen $name
+        set chosen $pin
         break
       }
       # where no pin has room for all, the one with the most takes what it can
       if { $room > $partial_count } {
-        set partial $name
+        set partial $pin
         set partial_count $room
       }
     }
@@ -99,13 +96,13 @@ for { set round 1 } { $round <= 3 } { incr round } {
   # them, detailed_placement stopped in the router's callback for a net it did not know
   # (GlobalRouter::addDirtyNet).
   global_route -start_incremental
-  dict for {name count} $plan {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
+  dict for {pin count} $plan {
+    set iterm [sta::sta_to_db_pin $pin]
     lassign [[$iterm getInst] getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for { set i 0 } { $i < $count } { incr i } {
       incr ::hold_branch_count
-      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] -location $location \
+      insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
         -buffer_name hold_branch_$::hold_branch_count -net_name hold_branch_net_$::hold_branch_count
     }
   }
