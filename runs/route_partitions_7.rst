@@ -104,3 +104,29 @@ callbacks the same swaps keep every wire (checked on ``coef_valid`` and
 database in a session of its own and fails if any net's wire length changed;
 ``tests/cases/check_eco_vt_apply_bad_swap.sh`` shows it refusing a swap to another cell.
 The ECO was run again: the same 70 swaps, every wire unchanged.
+
+Sign-off
+--------
+
+``make signoff-dru_slice`` (``signoff run signoff/dru_slice.toml -j 6 --record``). The
+first whole run had every check passing but ``slack`` and ``electrical``, which failed
+only on their pending rows, under which nothing failed any more ("remove the row"); with
+the rows removed, the run again:
+
+::
+
+   SIGNOFF PASS dru_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+   setup at SS +1.68 ps (func), +2.57 ns (shift); TT +66.9 ps; FF +98.4 ps
+   hold  at FF +3.93 ps, TT +13.6 ps, SS +27.6 ps (both modes)
+   port skew 20.7 ps, clock-pin slew 51.5 ps, IR 0.48%, power 105.9 mW (SRAMs 89.8 mW)
+   cells 40,667 placed, cell area 6,601.0 um2, wire 316,676 um
+
+The project's own checks on the same database (``make own-checks-dru_slice sram-lead``):
+scan shift PASS through both chains; SLVT 5.1% of 40,667 cells; ``check_floorplan`` PASS
+(utilization 55.8% of the placeable area); ``check_chains`` PASS (7,165 flops in two
+chains); SRAM clock lead 70.4 ps at FF and 151.6 ps at SS.
+
+Not run on this slice: its B0 ECO, and the top on its views (top run 11 was started on
+the views of the first installed ECO and read the repaired ones from its global route
+on, ``runs/route_dru_top_7.rst``).

@@ -64,3 +64,7 @@ eco_dru_slice_3,dru_slice,sign-off ECO with the estimate (setup repair stalled a
 b0_dru_frontend_3,dru_frontend,B0 ECO whole reroute; SIGNOFF PASS dru_frontend-b0,2.0,0.0,3.8,0,0,6248.7,35876,1e4cca3
 b0_dru_slice_3,dru_slice,B0 ECO whole reroute (route clean; report stopped on PSM-0069: 78 cells flipped by the legalization restore),-27.8,n/a,-6.0,0,0,n/a,n/a,1e4cca3
 eco_dru_top_1,dru_top,sign-off ECO trial on run 10 (routed balance; repairs; fresh global and detailed route clean; not signed off),-56.7,n/a,-6.0,0,0,n/a,n/a,7eb56f3+scratch
+grt_dru_slice_7a,dru_slice,grt trial: setup margin 25 ps after global routing (hold repair blocked; not routed),19.6,n/a,-30.5,0,n/a,n/a,n/a,a827f42+trial
+grt_dru_slice_7b,dru_slice,grt trial: margin 25 ps then a hold-only round at margin 0 (not routed),-2.95,n/a,-30.5,0,n/a,n/a,n/a,a827f42+trial
+grt_dru_slice_7c,dru_slice,grt trial: margin 0 on the new floorplan (stopped in detailed route),-2.18,n/a,-26.9,0,n/a,n/a,n/a,a827f42+trial
+route_dru_slice_7,dru_slice,routed; hold_branch 43 buffers; eco_vt 70 swaps; SIGNOFF PASS dru_slice,1.68,0.0,3.93,0,0,6601.0,40667,7083fa2

@@ -41,19 +41,19 @@ dru_slice,bench_lanes,2
 dru_slice,bench_peak_cycles_per_query,256
 dru_slice,bench_sustained_cycles_per_query,256
 dru_slice,bench_window_load_cycles,2299
-dru_slice,cell_area_um2,6592.13
+dru_slice,cell_area_um2,6600.95
 dru_slice,core_area_um2,18336.6
 dru_slice,die_area_um2,18998.1
 dru_slice,excepted_endpoints,694
 dru_slice,exceptions,12
-dru_slice,hold_slack_ns,-0.001204
+dru_slice,hold_slack_ns,0.003928
 dru_slice,max_delays_ns,10.909
 dru_slice,period_ns,0.909
-dru_slice,power_mw,106.038
-dru_slice,setup_slack_ns,-0.023115
+dru_slice,power_mw,105.88
+dru_slice,setup_slack_ns,0.00168
 dru_slice,synth_cells,34680
 dru_slice,timed_endpoints,30424
-dru_slice,wire_length_um,317441
+dru_slice,wire_length_um,316676
 dru_top,bench_head_latency_max,156
 dru_top,bench_lanes,2
 dru_top,bench_peak_cycles_per_query,256
