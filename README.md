@@ -14,15 +14,17 @@ synthesis showed to be nearest the planned cell counts.
 
 ## Targets and results
 
-The partitions below were rebuilt by `make` at commit 667513a (the slice at eight threads,
-the front end at four; `runs/route_partitions_5.rst`), each with a whole `signoff run` on
-its flow finish recorded in `runs/signoff.csv`. The top is run 10, built by `make` on
-those partitions with the flow files of commit 8dbfeec and signed off with a whole
-`signoff run` (`runs/route_dru_top_6.rst`). The front end's B0 was built by `make` at
-commit 1e4cca3 and signed off (`runs/route_partitions_6.rst`). Flat timing, scan shift,
-the SRAM lead, B0 sizes and moves and SLVT share come from our own scripts. The bench
-figures are from the sign-off runs' bench check. SRAM timing and power rest on the
-macro's typical-only model and are estimates.
+The slice is its run 7, built by `make` with the flow files of commit 7083fa2 at eight
+threads and signed off with a whole `signoff run` (`runs/route_partitions_7.rst`). The
+front end was built by `make` at commit 667513a at four threads (`runs/route_partitions_5.rst`)
+and its B0 at commit 1e4cca3 (`runs/route_partitions_6.rst`). The top is run 10, built by
+`make` on the partitions of commit 667513a with the flow files of commit 8dbfeec and
+signed off with a whole `signoff run` (`runs/route_dru_top_6.rst`); slice run 7 moved
+some of the slice's south-edge pins, so the top must be built again on it (run 11 was
+started, `runs/route_dru_top_7.rst`). Every sign-off run is recorded in
+`runs/signoff.csv`. Flat timing, scan shift, the SRAM lead, B0 sizes and moves and SLVT
+share come from our own scripts. The bench figures are from the sign-off runs' bench
+check. SRAM timing and power rest on the macro's typical-only model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -30,37 +32,36 @@ macro's typical-only model and are estimates.
 | peak cycles per query | 512 / lanes = 256 | 256 | met (bench `peak`) |
 | sustained cycles per query | at most 576 / lanes = 288 | 256 | met (bench `sustained`) |
 | head latency | at most 384 / lanes = 192 cycles | 156 | met (bench `peak`) |
-| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +1.2 ps; slice -23.1 ps (209 endpoints in six groups, `u_scale.follow` worst); top run 10 -94.7 ps (363 endpoints, `u_slice2/fill_ready` into `u_fill_router.u_skid`; run 6 -267.8 ps) | front end met; slice and top open |
-| hold at FF, 5 ps | no violation | front end +8.0 ps; slice -1.2 ps (`coef_valid`, one endpoint); top run 10 -5.8 ps (10 endpoints, `result_tready` into `u_result_merge.u_skid`; run 6 -22.4 ps) | front end met; slice and top open |
-| transition | at most 160 ps | front end none over; slice one pin at 162.1 ps (`u_banks.g_macro[3].addr[6]`), no SRAM pin over (115 pins before); top run 10 87 pins at SS (worst 202 ps, `port_buffer_7043/A`; run 6 102, worst 605 ps) | front end met; slice and top open |
-| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 21.0 ps, 30.8 ps; slice 16.7 ps, 37.1 ps; top run 10 33.6 ps, 21.8 ps (run 6 port skew 324.8 ps) | met at every level |
-| SRAM clock lead over the bank registers | at least 55 ps at FF | 60.2 ps at FF, 140.5 ps at SS (`make sram-lead`) | met |
-| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at both partitions and at run 10; IR front end 0.24%, slice 0.50%; top run 10 2.14% VDD, 2.46% VSS fed at the parent's M8 crossings (run 6 3.94%) | top's IR open |
+| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +1.2 ps; slice run 7 +1.7 ps (commit 667513a: -23.1 ps); top run 10 -94.7 ps (363 endpoints, `u_slice2/fill_ready` into `u_fill_router.u_skid`; run 6 -267.8 ps) | front end and slice met; top open |
+| hold at FF, 5 ps | no violation | front end +8.0 ps; slice run 7 +3.9 ps (commit 667513a: -1.2 ps); top run 10 -5.8 ps (10 endpoints, `result_tready` into `u_result_merge.u_skid`; run 6 -22.4 ps) | front end and slice met; top open |
+| transition | at most 160 ps | front end and slice run 7 none over (slice of commit 667513a: one pin at 162.1 ps); top run 10 87 pins at SS (worst 202 ps, `port_buffer_7043/A`; run 6 102, worst 605 ps) | front end and slice met; top open |
+| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 21.0 ps, 30.8 ps; slice run 7 20.7 ps, 51.5 ps; top run 10 33.6 ps, 21.8 ps (run 6 port skew 324.8 ps) | met at every level |
+| SRAM clock lead over the bank registers | at least 55 ps at FF | slice run 7: 70.4 ps at FF, 151.6 ps at SS (`make sram-lead`) | met |
+| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at both partitions and at run 10; IR front end 0.24%, slice run 7 0.48%; top run 10 2.14% VDD, 2.46% VSS fed at the parent's M8 crossings (run 6 3.94%) | top's IR open |
 | flat timing across the hierarchy | no violation | top run 10: setup -99.1 ps at SS (495 endpoints, all boundary paths), hold -8.0 ps at SS and -3.2 ps at FF (`scripts/flat_timing.tcl`; run 6 -267.8 ps, -102.1 ps) | open |
-| scan shift through every chain | every chain at every level | PASS at the slice and the front end of commit 667513a and the top of run 10 (`scripts/scan_shift.py`) | met |
+| scan shift through every chain | every chain at every level | PASS at slice run 7, the front end of commit 667513a and the top of run 10 (`scripts/scan_shift.py`) | met |
 | coverage | 90% of lines and branches | 100% at every level | met |
 | mutants | `signoff` mutant check | passes at every level | met |
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,680, front end 31,087, top 9,491 | over plan |
-| SLVT share | at most 32% per level | front end 10.9%, slice 5.2% routed, top run 10 13.2% (`scripts/check_slvt.tcl`) | met |
+| SLVT share | at most 32% per level | front end 10.9%, slice run 7 5.1%, top run 10 13.2% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +2.0 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, no pin over 120 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice: routed, its own extraction setup -27.8 ps, hold -6.0 ps, 5 pins over 120 ps, not signed off; top: not run on run 10 | front end met; slice and top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +2.0 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, no pin over 120 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice: not run on run 7 (on the slice of commit 667513a: routed, setup -27.8 ps, hold -6.0 ps, 5 pins over 120 ps, not signed off); top: not run on run 10 | front end met; slice and top open |
 
 ## Status
 
-Signed off: `SIGNOFF PASS dru_frontend` at commit 667513a and `SIGNOFF PASS
-dru_frontend-b0`, its B0 revision, built at commit 1e4cca3 (`runs/route_partitions_6.rst`).
+Signed off: `SIGNOFF PASS dru_slice`, slice run 7 (flow files of commit 7083fa2,
+`runs/route_partitions_7.rst`); `SIGNOFF PASS dru_frontend` at commit 667513a and
+`SIGNOFF PASS dru_frontend-b0`, its B0 revision, built at commit 1e4cca3
+(`runs/route_partitions_6.rst`).
 
 Not signed off:
 
-- `SIGNOFF OPEN dru_slice` (commit 667513a): setup -23.1 ps at SS over 209 endpoints in
-  six small groups, hold -1.2 ps at FF on one input, one pin at 162.1 ps against 160 ps;
-  every other check passes (drc, lvs, equivalence, gate-level simulation, IR 0.50%,
-  clocks, crossings).
 - `SIGNOFF FAIL dru_top` (run 10, flow files of commit 8dbfeec, on the partitions of
-  commit 667513a): the one failure was the pending row for clock skew, which now passes
+  commit 667513a): the one failure was the pending row for clock skew, which then passed
   (33.6 ps) and whose row is removed; open are setup -94.7 ps at SS, hold -5.8 ps at FF,
   87 pins over 160 ps, IR 2.14% and 2.46% against 2%, and the slice's verdict under
-  `levels` (`runs/route_dru_top_6.rst`).
+  `levels` (`runs/route_dru_top_6.rst`). Run 10 stands on the slice of commit 667513a,
+  whose pins slice run 7 moved; the top on slice run 7 is not built and signed off yet.
 - B0 of the slice and the top, and release 1.0, which needs every level signed off.
 
 RTL freeze: the RTL was frozen at commit ad2476a. Changes since, each from a failing
@@ -78,7 +79,7 @@ testbench and reference model (eleven runs, 100% line and branch coverage at eve
 level), the mutant check at every level, the four-state Icarus check, constraints by
 mode, scan chains stitched by location at every level with our own chain check, the
 scan shift simulation (every chain at every level), every level built by `make` to GDS
-with a whole sign-off run at fixed thread counts, the front end's sign-off in A0 and B0,
+with a whole sign-off run at fixed thread counts, the slice's sign-off in A0 (run 7), the front end's in A0 and B0,
 the top's clock balance (port skew 33.6 ps), the SRAM clock's lead (60.2 ps at FF), the
 SRAM inputs' transitions (every SRAM input driven from under its pin), the hand-off
 views (`make handoff`) with the pin and budget files in `doc/handoff` and the
@@ -87,23 +88,21 @@ integration notes (`doc/integration.rst`), and the B0 ECO's scripts and configur
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- the slice's setup, hold and one transition. The sign-off ECO (`flow/eco.tcl`) cannot
-  close them: its earlier +2.2 ps had been timed on wire-load models for the nets it
-  changed, and with the estimate set up its setup repair stalls at -7.5 ps on the
-  `fill_data` input paths, whose 30% budget also carries their hold buffers
-  (`runs/route_partitions_6.rst`). `FLOW_ECO_LEVELS` stays empty.
-- the top's setup: the balance judges each tap by the mean of its registers, and the
-  early leaf of `clk_tap_column` meets the slice's latest registers 96 ps apart. A trial
-  of the sign-off ECO that balanced the heads again on the routed parasitics and
-  repaired to +5.7 ps lost 62 ps of it in its whole reroute (-56.7 ps after,
-  `runs/route_dru_top_6.rst`); a route of the changed nets alone, which would keep the
-  rest, has not routed clean yet.
-- the top's transitions (87 pins), its hold (-5.8 ps at FF), its IR at the parent's feed
-  points (2.14% and 2.46%), and flat timing (setup -99.1 ps at SS on boundary paths,
-  hold -8.0 ps at SS).
-- B0: the slice's ECO routed clean but misses setup (-27.8 ps, A0's own miss) and hold
-  (-6.0 ps on `coef_valid`, an input path without setup room); its rerun after a fix to
-  the script's legalization restore is not done. The top's B0 waits for the slice's B0
+- the top on slice run 7. Run 10's setup miss (-94.7 ps) is `u_slice2/fill_ready` into
+  the fill router, whose ready reaches about 800 register enables in the same cycle;
+  the repairs after global routing had read it as met, since on the top the global
+  routes' estimate was 95 ps better than the extracted layout at the median of the
+  near-failing endpoints (`runs/route_dru_top_7.rst`). Run 11 reads the global routes with
+  the layer figures scaled by 1.3, mends hold on the paths' own branches, and gets the
+  sign-off ECO in flavour swaps; its figures are in `runs/route_dru_top_7.rst`, and it is
+  not signed off.
+- the top's transitions (87 pins in run 10), its hold (-5.8 ps at FF), its IR at the
+  parent's feed points (2.14% and 2.46% in run 10; slice run 7 leaves room for two more
+  spine straps where the drop was worst), and flat timing (setup -99.1 ps at SS on
+  boundary paths, hold -8.0 ps at SS).
+- B0: not run on slice run 7. On the slice of commit 667513a it routed clean but missed
+  setup (-27.8 ps) and hold (-6.0 ps on `coef_valid`); its whole reroute loses the setup
+  that A0's sign-off ECO now wins by flavour swaps. The top's B0 waits for the slice's B0
   views. Release 1.0 is not made.
 
 ## Layout of the repository
