@@ -71,3 +71,44 @@ Changes for run 11
 3. ``flow/dru_slice/floorplan.mk``: two more 2 um gaps in the slice's south-edge pins at
    50 and 58 um, for two more spine straps of the top.
 4. The sign-off ECO in threshold-voltage swaps (``flow/eco_vt.tcl``) on the routed top.
+
+Run 11 (``make eco-dru_top`` at eight threads, flow files of commit a827f42 with the
+sign-off ECO's script of commit 7083fa2)
+------------------------------------------------------------------------------------------
+
+Started on slice run 7's first views, which the slice's repaired ECO rewrote while the
+top was at its floorplan; from global routing on, the top read the repaired views
+(``runs/route_partitions_7.rst``). Its stamps hold the first views' digest, so the next
+``make`` builds the top again from synthesis.
+
+A scratch trial before it (to global routing only, on the views of the slice of commit
+667513a, seven threads) had setup -3.34 ps and hold +11.2 ps on the scaled estimate after
+the repairs, with ``u_slice2/fill_ready`` into the skid taken from -110.2 ps to -1.9 ps by
+the setup repair, and 761 hold-branch buffers.
+
+::
+
+   clock balance, placement parasitics     86 delay buffers, heads within 26.6 ps at SS, 36.2 ps at FF
+   repair, placement parasitics            43 buffers, 374 resized, 1,591 hold buffers
+   first global route                      4 min 49 s, no overflow
+   clock balance, global routes            5 more buffers, heads within 35.1 ps at SS, 33.3 ps at FF
+   repair_design                           1,102 buffers in 484 nets, 167 resized (18 min 41 s)
+   repair_timing (margin 40 ps)            37 buffers, 1,016 resized, 26 hold buffers
+   hold branch (30 ps)                     1,026 buffers over three rounds; 2,551, 1,737 and
+                                           1,709 endpoints under 30 ps, 1,668 to 1,707 of them
+                                           with no pin that had room
+   after global routing (scaled estimate)  setup -168.3 ps, hold +11.0 ps
+   global-routing stage                    30 min 24 s
+
+The worst setup endpoint after global routing is the ``scan_out[0]`` port, which the
+trial did not show: chain 0 of ``SCAN_CHAINS`` now ends on
+``u_result_merge.u_skid.out_data[42]`` at the east end of the spine, and its port is on
+the west edge, 400 um away (placement estimate: -350.5 ps, two stages of 132 and 141 ps
+on 34 fF of wire). ``scan_stitch.tcl`` orders each chain's flops in serpentine bands from
+west to east whatever side its tail port is on; where the last band lies depends on the
+placement, which slice run 7's pins changed. Ending a chain in the band nearest its tail
+port is the fix; it is not made yet.
+
+The 1,591 hold buffers before global routing and 1,026 after it against run 10's 70 after
+global routing are a cost of the hold target of 30 ps and of slice run 7's views; they
+are not yet looked into.

@@ -68,3 +68,5 @@ grt_dru_slice_7a,dru_slice,grt trial: setup margin 25 ps after global routing (h
 grt_dru_slice_7b,dru_slice,grt trial: margin 25 ps then a hold-only round at margin 0 (not routed),-2.95,n/a,-30.5,0,n/a,n/a,n/a,a827f42+trial
 grt_dru_slice_7c,dru_slice,grt trial: margin 0 on the new floorplan (stopped in detailed route),-2.18,n/a,-26.9,0,n/a,n/a,n/a,a827f42+trial
 route_dru_slice_7,dru_slice,routed; hold_branch 43 buffers; eco_vt 70 swaps; SIGNOFF PASS dru_slice,1.68,0.0,3.93,0,0,6601.0,40667,7083fa2
+grt_dru_top_11t,dru_top,grt trial on the slice views of commit 667513a (scaled estimate; scratch; not routed),-3.34,n/a,11.2,0,n/a,n/a,n/a,a827f42+trial
+grt_dru_top_11,dru_top,global routing of run 11 (scaled estimate; scan_out[0] chain tail 400 um from its port),-168.3,n/a,11.0,0,n/a,n/a,n/a,a827f42
