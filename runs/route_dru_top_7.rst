@@ -112,3 +112,6 @@ port is the fix; it is not made yet.
 The 1,591 hold buffers before global routing and 1,026 after it against run 10's 70 after
 global routing are a cost of the hold target of 30 ps and of slice run 7's views; they
 are not yet looked into.
+
+Detailed routing had 252 markers left after its 11th pass, 68 minutes in, when the run
+was stopped for the landing; run 11 has no routed layout, extraction or sign-off.
