@@ -108,10 +108,12 @@ FLOW_ECO_LAYER_ADJUSTMENTS_dru_top = M6 0 M7 0
 # -26.9 ps of hold on the estimate, where setup gave the repair no room in front of the
 # endpoint (runs/route_partitions_7.rst). On the top the clock branches' estimate missed
 # the routed arrivals by up to 24 ps (spine_east 22 ps late), and result_tready, whose
-# estimate gave +11 ps, read -5.8 ps routed (runs/route_dru_top_7.rst): its target is 30 ps
-# wherever setup has room for it.
+# estimate gave +11 ps, read -5.8 ps routed (runs/route_dru_top_7.rst). Run 11's target of
+# 30 ps took 1,026 buffers for 2,551 endpoints, and its detailed route still had 252
+# markers after 11 passes where run 10's was clean after 45 minutes; 20 ps covers the
+# 16.8 ps that result_tready lost from the estimate to the routed top.
 FLOW_HOLD_BRANCH_PS_dru_slice = 11
-FLOW_HOLD_BRANCH_PS_dru_top = 30
+FLOW_HOLD_BRANCH_PS_dru_top = 20
 
 # per-level rules
 define FLOW_LEVEL_RULES

@@ -12,6 +12,16 @@
 # together in stage order, so that a first stage always feeds its own second stage and
 # never ends a chain. The chain order is written to
 # scan_chains.txt, one line "chain position flop" per flop, head first.
+#
+# That west-to-east order ends a chain at the east end of its flops, wherever its tail
+# lies. On the top's run 11, chain 0 (head and tail both in the north-west, at the front
+# end's pin and at the scan_out[0] port) ended at the east end of the spine, 400 um from its
+# port, and missed setup there by 168 ps. A level that sets FLOW_SCAN_ENDS ("chain x y ...",
+# the tail's point in um: ports have no position yet when the chains are stitched) gets
+# those chains ordered by their ends instead (scan_order_ends): from the head's end of the
+# flops straight to the other end where the tail lies there, else out through the half of
+# the flops away from the tail and back through the tail's half, so that the chain ends in
+# the column nearest its tail, moving towards it.
 
 proc scan_location { inst } {
   set box [$inst getBBox]
@@ -77,6 +87,145 @@ proc scan_serpentine { items } {
     lappend keyed [list $band [expr {$band % 2 == 0 ? $y : -$y}] $payload]
   }
   return [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+}
+
+# A chain's units ({x y members}, a synchronizer's stages one unit), with their clock nets
+proc scan_units { insts } {
+  set units [dict create]
+  foreach inst $insts {
+    set name [$inst getName]
+    if { [regexp {^(.*_sync)\\?\.stage\\?\[(\d+)\\?\]} $name -> group stage] } {
+      dict lappend units $group [list $stage $inst]
+    } else {
+      dict set units $name [list [list 0 $inst]]
+    }
+  }
+  set branches [dict create]
+  dict for {key members} $units {
+    set members [lsort -integer -index 0 $members]
+    set first [lindex $members 0 1]
+    lassign [scan_location $first] x y
+    set clock [[[$first findITerm CLK] getNet] getName]
+    dict lappend branches $clock [list $x $y $members]
+  }
+  return $branches
+}
+
+# units {x y members} column by column in rising x, the first column in direction dir
+# (1 north, -1 south) and each next one the other way
+proc scan_columns { units column dir } {
+  set columns [dict create]
+  foreach unit $units {
+    dict lappend columns [expr {[lindex $unit 0] / $column}] $unit
+  }
+  set order {}
+  foreach band [lsort -integer [dict keys $columns]] {
+    set members [lsort -integer -index 1 [dict get $columns $band]]
+    if { $dir < 0 } {
+      set members [lreverse $members]
+    }
+    lappend order {*}$members
+    set dir [expr {-$dir}]
+  }
+  return $order
+}
+
+# branches {clock units} in rising x of their mean, each column by column: the first
+# branch's first column in direction first_dir, and the last branch's last column in
+# direction last_dir where that is given (it wins where one branch is both)
+proc scan_pass { branches column first_dir last_dir } {
+  set keyed {}
+  dict for {clock units} $branches {
+    set sum 0
+    foreach unit $units {
+      set sum [expr {$sum + [lindex $unit 0]}]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $units]}] $units]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set order {}
+  set count [llength $keyed]
+  for {set i 0} {$i < $count} {incr i} {
+    set units [lindex $keyed $i 1]
+    set dir [expr {$i == 0 ? $first_dir : 1}]
+    if { $i == $count - 1 && $last_dir != 0 } {
+      set bands [dict create]
+      foreach unit $units {
+        dict set bands [expr {[lindex $unit 0] / $column}] 1
+      }
+      set dir [expr {[dict size $bands] % 2 == 1 ? $last_dir : -$last_dir}]
+    }
+    lappend order {*}[scan_columns $units $column $dir]
+  }
+  return $order
+}
+
+# Flops in chain order by the chain's ends (FLOW_SCAN_ENDS), in dbu: x runs from the head's
+# end of the flops (mirrored where that is the east end)
+proc scan_order_ends { insts column head tail } {
+  lassign $head head_x head_y
+  lassign $tail tail_x tail_y
+  set branches [scan_units $insts]
+  set xs {}
+  set ys {}
+  dict for {clock units} $branches {
+    foreach unit $units {
+      lappend xs [lindex $unit 0]
+      lappend ys [lindex $unit 1]
+    }
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set mirror [expr {abs($head_x - $x_min) > abs($head_x - $x_max)}]
+  set tail_far [expr {abs($tail_x - $x_min) > abs($tail_x - $x_max)}]
+  set loop [expr {$mirror == $tail_far}]
+  set ys [lsort -integer $ys]
+  set y_split [lindex $ys [expr {[llength $ys] / 2}]]
+  set tail_dir [expr {$tail_y >= $y_split ? 1 : -1}]
+
+  set outbound [dict create]
+  set return [dict create]
+  dict for {clock units} $branches {
+    foreach unit $units {
+      lassign $unit x y members
+      set unit [list [expr {$mirror ? -$x : $x}] $y $members]
+      if { $loop && ($y >= $y_split) == ($tail_dir > 0) } {
+        dict lappend return $clock $unit
+      } else {
+        dict lappend outbound $clock $unit
+      }
+    }
+  }
+  # The way out starts at the head's side and ends moving towards the tail's half. The way back is built from the head's
+  # end and read backwards, its first column moving away from the tail, so that read
+  # backwards the chain ends moving towards it.
+  set order [scan_pass $outbound $column [expr {$head_y >= $y_split ? -1 : 1}] $tail_dir]
+  if { $loop } {
+    lappend order {*}[lreverse [scan_pass $return $column [expr {-$tail_dir}] 0]]
+  }
+  set flops {}
+  foreach unit $order {
+    foreach member [lindex $unit 2] {
+      lappend flops [lindex $member 1]
+    }
+  }
+  utl::info FLW 731 "Chain by its ends: [expr {$loop ? {out and back} : {straight}}],\
+ [expr {$mirror ? {east to west} : {west to east}}], [llength $flops] flops."
+  return $flops
+}
+
+# the point of a chain's head in dbu: an instance pin's, or a placed port's
+proc scan_head_point { block head } {
+  set parts [split $head /]
+  if { [llength $parts] == 2 } {
+    set box [[[$block findInst [lindex $parts 0]] findITerm [lindex $parts 1]] getBBox]
+  } else {
+    set box [[$block findBTerm $head] getBBox]
+    if { [$box xMin] > [$box xMax] || [$box xMin] == 2147483647 } {
+      utl::error FLW 732 "The head $head of a chain ordered by its ends has no position yet."
+    }
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # the net that drives an end of a chain: an output port's net loses its tie cell first
@@ -181,7 +330,19 @@ proc scan_stitch { } {
       set previous [$head_bterm getNet]
     }
     set position 0
-    foreach inst [scan_order [dict get $flops $chain] $column] {
+    set ordered {}
+    if { [info exists ::env(FLOW_SCAN_ENDS)] && [dict exists $::env(FLOW_SCAN_ENDS) $chain] } {
+      set dbu [$block getDbUnitsPerMicron]
+      set tail_point {}
+      foreach value [dict get $::env(FLOW_SCAN_ENDS) $chain] {
+        lappend tail_point [expr {round($value * $dbu)}]
+      }
+      set ordered [scan_order_ends [dict get $flops $chain] $column \
+        [scan_head_point $block $head] $tail_point]
+    } else {
+      set ordered [scan_order [dict get $flops $chain] $column]
+    }
+    foreach inst $ordered {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous

@@ -26,6 +26,13 @@ export VERILOG_FILES = $(filter-out $(PARTITION_RTL),$(RTL_FILES)) $(CELL_FILES)
 # inputs ("2 of 1784 macro inputs differ from the synthesised netlist:
 # u_frontend/scan_in[0], u_frontend/scan_in[1]").
 export SCAN_CHAINS = 0 u_frontend/scan_out[0] scan_out[0] 1 u_slice3/scan_out[1] scan_out[5]
+# Both chains end at the north pins over the front end's east channel (top:57-63 in
+# pins.tcl, the die 212.5 um tall), and are ordered by their ends (FLOW_SCAN_ENDS in
+# flow/scan_stitch.tcl): on run 11 the west-to-east order ended chain 0 400 um east of
+# scan_out[0]. Measured on run 11's placement, the new orders end 134.5 um (chain 0, out
+# along the south half and back along the north) and 61.3 um (chain 1, east to west) from
+# their pins, against 415.1 and 308.8 um.
+export FLOW_SCAN_ENDS = 0 {60 212.5} 1 {60 212.5}
 
 # the partitions' layouts
 export ADDITIONAL_GDS = $(foreach p,dru_frontend dru_slice,$(PARTITION_RESULTS)/$(p)/base/6_final.gds)

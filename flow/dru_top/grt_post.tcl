@@ -17,6 +17,20 @@
 # 40 ps covers; at 1.45 it closed, but typical paths then read 14 ps pessimistic. The clock
 # branches' error (within 24 ps either way) does not follow the scale
 # (runs/route_dru_top_7.rst).
+#
+# The heads are therefore balanced on the global routes before the scale, here, and not
+# again in grt_post.tcl's design repair: on run 11 that balance read the top's clock wires
+# scaled against the partitions' insertion from their views, which no scale reaches, and
+# padded the partitions' pins for clock wire that the routed top does not have. The repairs
+# still read the scaled clock wires, which makes a top register's arrival late by a share of
+# its own wire delay in their eyes; that share is not measured here.
+set ::balance_parasitics global_routing
+source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set balance_ps $::env(FLOW_CLOCK_BALANCE_PS)
+unset ::env(FLOW_CLOCK_BALANCE_PS)
+
 set ::grt_rc_scale 1.3
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $rc_file] "\n"] {
@@ -28,6 +42,7 @@ foreach line [split [read $rc_file] "\n"] {
 }
 close $rc_file
 source $::env(FLOW_DIR)/grt_post.tcl
+set ::env(FLOW_CLOCK_BALANCE_PS) $balance_ps
 
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(FLOW_HOLD_SETUP_MARGIN)
