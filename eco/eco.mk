@@ -18,6 +18,7 @@ B0_ARGS = FLOW_VARIANT=$(B0_VARIANT) $(if $(filter dru_top,$(1)),$(B0_TOP_ARGS))
 # The ECO reads A0's finish, which it never rebuilds: a missing one stops the digest.
 B0_BASE = $(addprefix $(call FLOW_RESULTS,$(1))/6_final.,odb spef)
 B0_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/eco/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl \
+  $(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py \
   $(foreach mode,func shift,$(FLOW_ROOT)/eco/$(1).$(mode).sdc $(FLOW_ROOT)/constraints/$(1).$(mode).sdc) \
   $(call B0_BASE,$(1)) $(if $(filter dru_top,$(1)),$(B0_PARTITION_VIEWS) \
   $(foreach p,$(FLOW_PARTITIONS),$(call B0_RESULTS,$(p))/6_final.gds))
@@ -34,17 +35,31 @@ ECO_HALO_UM_dru_slice = 0.3
 # commit 667513a (runs/route_partitions_5.rst); the whole level is routed again from its
 # guides instead (flow/eco_rounds.tcl), which leaves ECO_HALO_UM unused.
 ECO_REROUTE = all
+# the B0 limit on data transitions (ps), for the flavour swaps after the ECO's route
+B0_SLEW_LIMIT = 120
 
 define B0_LEVEL_RULES
 $(FLOW_STAMPS)/$(1)/b0.sha: flow-digests $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_STAMPS)/$(p)/b0_views.done))
-	$$(call flow_digest,$(call B0_IN,$(1)),b0 $(call B0_SETTINGS,$(1)))
+	$$(call flow_digest,$(call B0_IN,$(1)),b0 $(call B0_SETTINGS,$(1)) vt slew $(B0_SLEW_LIMIT))
 
 # The ECO writes 6_1_fill in the variant's folder, from which ORFS's report and GDS steps
 # give 6_final; do-finish would copy a route over it, so those steps run on their own.
+#
+# The ECO routes the whole level again (ECO_REROUTE = all), and on the slice of commit
+# 667513a that route alone took setup to -27.8 ps at SS on its own extraction
+# (runs/route_partitions_6.rst). Its finish then gets the flavour swaps of A0's sign-off ECO
+# (flow/eco_vt.tcl) on its own extraction, with the B0 constraints and the B0 limit on data
+# transitions, written as the variant's 6_1_fill again; the report and GDS steps then run
+# on that. The swaps keep every wire and cell place.
 $(FLOW_STAMPS)/$(1)/b0.done: $(FLOW_STAMPS)/$(1)/b0.sha
 	rm -rf $(call B0_RESULTS,$(1)) $(FLOW_BUILD)/logs/asap7/$(1)/$(B0_VARIANT) $(FLOW_BUILD)/reports/asap7/$(1)/$(B0_VARIANT)
 	ECO_SDC=$(FLOW_ROOT)/eco/$(1).func.sdc $(call B0_SETTINGS,$(1)) \
 	  $(call ORFS,$(1)) $(call B0_ARGS,$(1)) RUN_LOG_NAME_STEM=b0_eco run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco.tcl
+	$(call ORFS,$(1)) $(call B0_ARGS,$(1)) do-6_report do-gds
+	cp $(call B0_RESULTS,$(1))/6_1_fill.sdc $(call B0_RESULTS,$(1))/6_final.sdc
+	for x in odb spef sdc; do cp $(call B0_RESULTS,$(1))/6_final.$$$$x $(call B0_RESULTS,$(1))/6_0_rerouted.$$$$x; done
+	ECO_VT_BASE=$(call B0_RESULTS,$(1))/6_0_rerouted ECO_VT_SDC=$(FLOW_ROOT)/eco/$(1).func.sdc ECO_VT_SLEW_LIMIT=$(B0_SLEW_LIMIT) \
+	  $(call ORFS,$(1)) $(call B0_ARGS,$(1)) CORNERS="slow fast" RUN_LOG_NAME_STEM=b0_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
 	$(call ORFS,$(1)) $(call B0_ARGS,$(1)) do-6_report do-gds
 	cp $(call B0_RESULTS,$(1))/6_1_fill.sdc $(call B0_RESULTS,$(1))/6_final.sdc
 	touch $$@

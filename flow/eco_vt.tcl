@@ -8,7 +8,7 @@
 # slice of commit 667513a, the setup repair below took setup from -23.1 ps to +5.0 ps at SS
 # on its own extraction with 204 swaps (runs/route_partitions_7.rst).
 #
-# The steps, each timed on the base's extracted parasitics (base/6_0_routed.spef):
+# The steps, each timed on the base's extracted parasitics (its .spef):
 #   1. setup: repair_timing with VT swaps only (-sequence vt_swap -match_cell_footprint)
 #      to ECO_VT_SETUP_MARGIN;
 #   2. transitions: the driver of each pin over ECO_VT_SLEW_LIMIT (ps) to its fastest
@@ -24,10 +24,20 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set setup_margin [expr { [info exists ::env(ECO_VT_SETUP_MARGIN)] ? $::env(ECO_VT_SETUP_MARGIN) : 5 }]
 set hold_margin [expr { [info exists ::env(ECO_VT_HOLD_MARGIN)] ? $::env(ECO_VT_HOLD_MARGIN) : 2 }]
 
-set base_dir [file dirname $::env(RESULTS_DIR)]/base
-read_db $base_dir/6_0_routed.odb
+# The routed database that the swaps start from, by its stem: A0's flow finish
+# (base/6_0_routed), or ECO_VT_BASE, which the B0 ECO sets to its own finish
+# (eco/eco.mk), with its constraints in ECO_VT_SDC in place of FLOW_SDC.
+set base_stem [file dirname $::env(RESULTS_DIR)]/base/6_0_routed
+if { [info exists ::env(ECO_VT_BASE)] } {
+  set base_stem $::env(ECO_VT_BASE)
+}
+set sdc_file $::env(FLOW_SDC)
+if { [info exists ::env(ECO_VT_SDC)] } {
+  set sdc_file $::env(ECO_VT_SDC)
+}
+read_db $base_stem.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -37,7 +47,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -allow_congestion
 proc ::eco_vt_read_parasitics { } {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::base_dir/6_0_routed.spef
+    read_spef -corner $corner $::base_stem.spef
   }
 }
 ::eco_vt_read_parasitics
@@ -290,5 +300,5 @@ eco_vt_figures after
 # one the global router's callbacks dropped the wires of every net on a swapped cell.
 set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable] }]
 puts [exec $openroad -python -no_splash -exit $::env(FLOW_DIR)/eco_vt_apply.py \
-  $base_dir/6_0_routed.odb $::env(RESULTS_DIR)/eco_vt_swaps.txt $::env(RESULTS_DIR)/6_1_fill.odb 2>@1]
-file copy -force $base_dir/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  $base_stem.odb $::env(RESULTS_DIR)/eco_vt_swaps.txt $::env(RESULTS_DIR)/6_1_fill.odb 2>@1]
+file copy -force $base_stem.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
