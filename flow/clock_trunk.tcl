@@ -194,3 +194,39 @@ dict for {region iterms} $regions {
 }
 global_connect
 utl::info FLW 751 "clk trunk: taps [join $::clock_trunk_taps {, }] on the register trunk from clk_regs_head, five partition pin buffers."
+
+# The tree builder's latency balancing may add a delay buffer (delaybuf_*) in front of a
+# tap's tree, and it placed one of them at the core's north edge over u_slice0 in run 12
+# (delaybuf_0_ at (118.4, 211.4), in front of clkbuf_regs_0_ in the spine), where ORFS's
+# detailed placement right after the tree found no site within its reach (DPL-0036). Each
+# such buffer goes onto the cell that it drives before that placement, which legalizes it
+# beside that cell. The wrapper is defined once, here in the tree step's session.
+if { [info commands ::clock_tree_synthesis_unwrapped] == "" } {
+  rename ::clock_tree_synthesis ::clock_tree_synthesis_unwrapped
+  proc ::clock_tree_synthesis { args } {
+    ::clock_tree_synthesis_unwrapped {*}$args
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { ![string match delaybuf_* [$inst getName]] } {
+        continue
+      }
+      set target ""
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if { [$iterm getInst] != $inst } {
+          set target [$iterm getInst]
+        }
+      }
+      if { $target == "" } {
+        continue
+      }
+      lassign [$target getLocation] x y
+      lassign [$inst getLocation] old_x old_y
+      $inst setLocation $x $y
+      incr moved
+      utl::info FLW 752 [format "%s moved from (%.1f, %.1f) onto %s at (%.1f, %.1f)" [$inst getName] \
+        [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [$target getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    utl::info FLW 753 "$moved delay buffers of the tree builder placed onto the cells that they drive."
+  }
+}
