@@ -26,7 +26,7 @@ B0_CHECK_IN = $(FLOW_ROOT)/scripts/b0_check.tcl
 
 # ECO settings passed on (eco/eco.tcl), each from NAME_LEVEL if that is set, else NAME;
 # ECO_HALO_UM narrows the neighbours that are rerouted.
-B0_SETTING_NAMES = ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HALO_UM ECO_DROUTE_END_ITER ECO_REROUTE
+B0_SETTING_NAMES = ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HALO_UM ECO_DROUTE_END_ITER ECO_REROUTE
 B0_SETTINGS = $(foreach name,$(B0_SETTING_NAMES),$(if $($(name)_$(1)),$(name)=$($(name)_$(1)),$(if $($(name)),$(name)=$($(name)))))
 # On the slice a 1 um halo took in 15,346 neighbours' nets, a third of the slice's, whose
 # incremental global route had not ended after 70 minutes (runs/eco_route_1.rst).
@@ -35,8 +35,9 @@ ECO_HALO_UM_dru_slice = 0.3
 # commit 667513a (runs/route_partitions_5.rst); the whole level is routed again from its
 # guides instead (flow/eco_rounds.tcl), which leaves ECO_HALO_UM unused.
 ECO_REROUTE = all
-# the B0 limit on data transitions (ps), for the flavour swaps after the ECO's route
+# the B0 limit on data transitions (ps), for the ECO's repairs and the flavour swaps after its route
 B0_SLEW_LIMIT = 120
+ECO_SLEW_LIMIT = $(B0_SLEW_LIMIT)
 
 define B0_LEVEL_RULES
 $(FLOW_STAMPS)/$(1)/b0.sha: flow-digests $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_STAMPS)/$(p)/b0_views.done))

@@ -127,16 +127,18 @@ repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
 note_step design
 
 # Port nets keep the SPEF's wire to the pin, which repair_design does not re-estimate, so
-# an output buffer can stay short of the limit at the port. Such a buffer is sized up in
-# its own Vt until the port meets the reduced limit.
+# an output buffer can stay short of the limit at the port, and so can an SRAM input's
+# driver. Such a buffer is sized up in its own Vt until the pin meets the reduced limit.
 proc slew_report { args } {
   sta::redirect_string_begin
   report_check_types -max_slew {*}$args
   return [sta::redirect_string_end]
 }
-regexp -line {^\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+} [slew_report] -> max_transition
-set target [expr {$max_transition * (1.0 - $slew_margin / 100.0)}]
-set_max_transition $target [current_design]
+# B0's limit is on data transitions (ECO_SLEW_LIMIT, from eco/eco.mk), which the B0
+# SDC sets on the data paths of every clock; the frozen clock tree keeps A0's limit.
+set data_limit [env_or ECO_SLEW_LIMIT 120]
+set target [expr {$data_limit * (1.0 - $slew_margin / 100.0)}]
+set_max_transition $target -data_path [all_clocks]
 set ladder { BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f }
 set upsized 0
 for { set round 0 } { $round < [llength $ladder] } { incr round } {
@@ -145,12 +147,24 @@ for { set round 0 } { $round < [llength $ladder] } { incr round } {
     if { ![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name] } {
       continue
     }
+    # an output port's net, or the net into an SRAM's input pin: its last driver stands
+    # under the pin, and the channel's wire up to the pin is most of the load (on the slice
+    # of run 7, u_banks.g_macro[4].u_sram.u_macro/addr_in[0] read 128.2 ps after the ECO)
+    set net "NULL"
     set port [$block findBTerm $name]
-    if { $port eq "NULL" || [$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL" } {
+    if { $port ne "NULL" && [$port getIoType] eq "OUTPUT" } {
+      set net [$port getNet]
+    } elseif { [regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name] } {
+      set macro [$block findInst $inst_name]
+      if { $macro ne "NULL" && [string match fakeram7_* [[$macro getMaster] getName]] } {
+        set net [[$macro findITerm $pin_name] getNet]
+      }
+    }
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
       continue
     }
     set inst ""
-    foreach iterm [[$port getNet] getITerms] {
+    foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set inst [$iterm getInst]
       }
@@ -173,7 +187,7 @@ for { set round 0 } { $round < [llength $ladder] } { incr round } {
     break
   }
 }
-set_max_transition $max_transition [current_design]
+set_max_transition $data_limit -data_path [all_clocks]
 set_case_analysis 0 $scan_en
 puts "b0: $upsized steps of port buffer sizing"
 
@@ -181,6 +195,31 @@ puts "b0: $upsized steps of port buffer sizing"
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 note_step setup
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+note_step hold_func
+
+# Hold on a path's own branch (flow/hold_branch.tcl), where the repair above left an
+# endpoint short because the endpoint's setup had no room: on the slice of run 7 the
+# coef_valid paths into u_schedule.incoming stayed at -6.2 ps at FF with the B0
+# uncertainty, and the flavour swaps after the reroute took them to -4.8 ps, since the
+# buffers shared with their long paths had 2.3 to 2.6 ps of setup. The script's own
+# routing and legalization are left out here (the commands are empty while it runs): this
+# session has its routing open already, and the legalization and the reroute below take
+# in its buffers as they do the repairs'. Its parasitics are this session's, the SPEF with
+# an estimate for the changed nets.
+set saved_setup_margin [env_or SETUP_SLACK_MARGIN ""]
+set ::env(FLOW_HOLD_BRANCH_PS) $hold_margin
+set ::env(SETUP_SLACK_MARGIN) $setup_margin
+set ::balance_route_args {}
+foreach command { global_route detailed_placement estimate_parasitics } {
+  rename $command b0_held_$command
+  proc $command { args } {}
+}
+source $::env(FLOW_DIR)/hold_branch.tcl
+foreach command { global_route detailed_placement estimate_parasitics } {
+  rename $command {}
+  rename b0_held_$command $command
+}
+set ::env(SETUP_SLACK_MARGIN) $saved_setup_margin
 note_step hold_func
 
 # The shift SDC differs from the functional one only in its periods and in scan_en, and
