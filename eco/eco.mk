@@ -72,7 +72,18 @@ $(FLOW_STAMPS)/$(1)/b0_check.done: $(FLOW_STAMPS)/$(1)/b0.done $(B0_CHECK_IN)
 	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/b0_check.tcl
 	touch $$@
 
-.PHONY: b0-eco-$(1) b0-check-$(1) signoff-b0-$(1)
+# B0's transitions by our own reading (scripts/b0_slew.tcl): data pins at most
+# B0_SLEW_LIMIT, the frozen clock tree's pins at most A0's 160 ps, in each mode at SS, TT
+# and FF, since the timer holds the clock tree to the SDC's data-path limit too
+$(FLOW_STAMPS)/$(1)/b0_slew.done: $(FLOW_STAMPS)/$(1)/b0.done $(FLOW_ROOT)/scripts/b0_slew.tcl
+	$(foreach mode,func shift,CHECK_ODB=$(call B0_RESULTS,$(1))/6_final.odb CHECK_SPEF=$(call B0_RESULTS,$(1))/6_final.spef \
+	  CHECK_SDC=$(FLOW_ROOT)/eco/$(1).$(mode).sdc CHECK_DATA_PS=$(B0_SLEW_LIMIT) \
+	  $(call ORFS,$(1)) $(call B0_ARGS,$(1)) CORNERS="slow typ fast" RUN_LOG_NAME_STEM=b0_slew_$(mode) \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/scripts/b0_slew.tcl &&) true
+	touch $$@
+
+.PHONY: b0-eco-$(1) b0-check-$(1) b0-slew-$(1) signoff-b0-$(1)
+b0-slew-$(1): $(FLOW_STAMPS)/$(1)/b0_slew.done
 b0-eco-$(1): $(FLOW_STAMPS)/$(1)/b0.done $(if $(filter $(1),$(FLOW_PARTITIONS)),$(FLOW_STAMPS)/$(1)/b0_views.done)
 b0-check-$(1): $(FLOW_STAMPS)/$(1)/b0_check.done
 
