@@ -123,6 +123,13 @@ set hold_margin [env_or ECO_HOLD_MARGIN 5]
 # transition counts in each. The case is lifted while transitions are repaired.
 set scan_en [get_ports scan_en]
 unset_case_analysis $scan_en
+# B0's limit is on data transitions (ECO_SLEW_LIMIT, from eco/eco.mk). The B0 SDC of a level
+# whose frozen tree has pins over it sets it on the clocks' data paths alone, which the
+# resizer does not read (on the slice of run 7 it left 335 pins over 120 ps that way), so
+# the repairs get it as the design's limit; the clock tree's cells are held, and this
+# session's figures from here on count its pins against it too.
+set data_limit [env_or ECO_SLEW_LIMIT 120]
+set_max_transition $data_limit [current_design]
 repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
 note_step design
 
@@ -134,11 +141,8 @@ proc slew_report { args } {
   report_check_types -max_slew {*}$args
   return [sta::redirect_string_end]
 }
-# B0's limit is on data transitions (ECO_SLEW_LIMIT, from eco/eco.mk), which the B0
-# SDC sets on the data paths of every clock; the frozen clock tree keeps A0's limit.
-set data_limit [env_or ECO_SLEW_LIMIT 120]
 set target [expr {$data_limit * (1.0 - $slew_margin / 100.0)}]
-set_max_transition $target -data_path [all_clocks]
+set_max_transition $target [current_design]
 set ladder { BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f }
 set upsized 0
 for { set round 0 } { $round < [llength $ladder] } { incr round } {
@@ -187,7 +191,7 @@ for { set round 0 } { $round < [llength $ladder] } { incr round } {
     break
   }
 }
-set_max_transition $data_limit -data_path [all_clocks]
+set_max_transition $data_limit [current_design]
 set_case_analysis 0 $scan_en
 puts "b0: $upsized steps of port buffer sizing"
 

@@ -31,8 +31,8 @@ dru_frontend-b0,exceptions,10
 dru_frontend-b0,hold_slack_ns,0.00378
 dru_frontend-b0,max_delays_ns,10.909
 dru_frontend-b0,period_ns,0.909
-dru_frontend-b0,power_mw,6.96247
-dru_frontend-b0,setup_slack_ns,0.001977
+dru_frontend-b0,power_mw,6.9625
+dru_frontend-b0,setup_slack_ns,0.006631
 dru_frontend-b0,synth_cells,31087
 dru_frontend-b0,timed_endpoints,32832
 dru_frontend-b0,wire_length_um,187519
