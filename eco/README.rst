@@ -51,6 +51,16 @@ uncertainty on both clocks and the B0 transition limit after it. The A0 file is 
 from the B0 file's own folder, because ORFS reads constraints from ``$FLOW_HOME``, while
 ``signoff`` reads them from the project's root.
 
+The specification's B0 limit is on data transitions, and the clock tree is frozen from
+A0. The front end's and the top's B0 files set 120 ps on the whole design, which their
+trees meet. The slice's tree has four pins at up to 128.7 ps at SS (two SRAM clock pins'
+branches and three leaf buffers' inputs behind ``delaybuf_3_clk``), so its files set
+120 ps on the clocks' data paths (``set_max_transition 120 -data_path [all_clocks]``).
+The timer still holds a propagated tree's pins to that limit, even with a clock-path
+limit beside it (``runs/route_partitions_8.rst``), so our own check
+``scripts/b0_slew.tcl`` (``make b0-slew-LEVEL``) reads every pin itself: data pins
+against 120 ps and the tree's pins against A0's 160 ps, at SS, TT and FF in both modes.
+
 The ECO
 -------
 
@@ -60,15 +70,21 @@ and dummy loads are held by dont_touch, and the SRAM nets that ``grt_pre.tcl`` h
 freed for the repairs and held again before the database is written. The repairs run in
 this order:
 
-#. ``repair_design`` to 10% under 120 ps (``ECO_SLEW_MARGIN``), with ``scan_en`` free,
+#. ``repair_design`` to 20% under 120 ps (``ECO_SLEW_MARGIN``), with ``scan_en`` free,
    since its net switches in neither mode but counts in both.
-#. Output-port buffers sized up in their own Vt until the port meets the same limit.
-   The port's wire keeps its SPEF, which ``repair_design`` does not estimate again, so
-   on the front end it left eleven ``coef_*`` ports between 120 and 137 ps.
+#. Output-port buffers, and the drivers of SRAM inputs, sized up in their own Vt until
+   the pin meets the same limit. The port's wire keeps its SPEF, which ``repair_design``
+   does not estimate again, so on the front end it left eleven ``coef_*`` ports between
+   120 and 137 ps; an SRAM input's wire runs up its pin channel from a driver under the
+   pin (``addr_in[0]`` of one slice macro at 128.2 ps). The repairs read B0's limit as
+   the design's, since the resizer does not read a clock's data-path limit.
 #. ``repair_timing -setup`` to 5 ps (``ECO_SETUP_MARGIN``), without buffer removal, so
    that no A0 cell is taken out.
-#. ``repair_timing -hold`` to 2 ps over the B0 uncertainty (``ECO_HOLD_MARGIN``), first
-   with ``scan_en`` at 0 and then at 1.
+#. ``repair_timing -hold`` to 5 ps over the B0 uncertainty (``ECO_HOLD_MARGIN``), first
+   with ``scan_en`` at 0; then ``flow/hold_branch.tcl`` to the same margin, which delays
+   a failing path on its own branch where the endpoint's setup leaves the repair no room
+   (without its own routing and legalization, which the steps below do); then the hold
+   repair with ``scan_en`` at 1.
 
 The shift SDC differs from the functional one only in its periods and in the value of
 ``scan_en``, and a hold check does not depend on the period, so shift's hold is repaired
@@ -95,10 +111,19 @@ could clear (``runs/route_partitions_5.rst``).
 The stage fails when the detailed route ends with a violation. The cells that each step
 added are listed in ``b0_added.txt`` beside the result.
 
+The rerouted finish then gets the flavour swaps of A0's sign-off ECO
+(``flow/eco_vt.tcl``, from ``eco.mk``), timed on its own extraction with the B0
+constraints: setup swaps to 5 ps, the drivers of pins over 120 ps to their fastest
+flavour, and hold swaps where setup keeps 5 ps. The swaps keep every wire and cell place
+(``flow/eco_vt_apply.py`` fails otherwise), and ORFS's report and GDS steps run again on
+the result. On the slice the whole reroute had taken setup to -20.1 ps at SS, and the
+swaps to +5.4 ps (``runs/route_partitions_8.rst``).
+
 Note that the repairs see the parasitics from before the reroute only. On the front end
 one repaired hold endpoint lost 2.7 ps between the repair and the extraction after the
-route, more than the 2 ps margin, and the enable net of one clock gate, whose cells the
-ECO did not change, went from under 120 ps to 155 ps. There is no repair after the route yet.
+route, more than the 2 ps margin then in use, and the enable net of one clock gate, whose
+cells the ECO did not change, went from under 120 ps to 155 ps. After the route only the
+flavour swaps above repair; a miss that needs a new cell needs another ECO round.
 
 Making it
 ---------
