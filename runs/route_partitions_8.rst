@@ -84,3 +84,34 @@ Changes after it
 4. A second try with the SDC change alone stopped after the ECO's repairs, which left 335
    pins over 120 ps: the resizer does not read a clock's data-path limit. The repairs now
    get B0's limit as the design's (``eco/eco.tcl``).
+
+Slice, second B0 on run 7 (``make b0-eco-dru_slice`` at eight threads, commit a4da888)
+-------------------------------------------------------------------------------------------
+
+::
+
+   ECO on A0's extraction      hold branch: 63 buffers over three rounds (52, 48 and 36
+                               endpoints under 5 ps; 16 to 29 with no pin that had room);
+                               after the repairs: setup +3.08 ps at SS, hold -1.57 ps at FF,
+                               5 pins over 120 ps (4 of them clock pins)
+   route of the whole level    22,669 markers after the first pass, 0 after the ninth
+   its own extraction          setup -30.82 ps at SS, hold -3.93 ps at FF, 20 pins over 120 ps
+   flavour swaps               78 (58 for setup, 4 for transitions, 16 for hold):
+                               setup -1.36 ps, hold -7.44 ps, 17 pins over 120 ps
+   b0-check                    1,202 cells added (2.96% of instances), 144 resized, hold
+                               buffers 8.16 um2 (0.12% of cell area), largest move 0.648 um,
+                               SLVT 5.3%: PASS
+   b0-slew (func)              13 data pins over 120 ps (worst place10624/A at 125.3 ps,
+                               three hold-branch buffers' inputs among them); clock pins at
+                               most 133.4 ps against 160: FAIL
+
+Not signed off, and no sign-off run was made of it, since the flow's own figures already
+miss. The whole reroute took setup from +3.1 to -30.8 ps at SS, 11 ps more than on the
+first try, and the swaps that won it back sped up the coef_valid paths again: hold at FF
+went from -3.9 to -7.4 ps. Both tries show the same order of losses: the route of the
+whole level costs 20 to 34 ps of setup on the slice's critical paths, the swaps can win
+about that back only by taking the input paths' hold, and the hold buffers that the ECO
+places before the route cannot see the routed delays. What is left for the slice's B0 is
+a form that keeps A0's wires where nothing changed, so that A0's closed setup stands;
+the earlier route of the changed nets and their neighbours (``ECO_REROUTE = part``) kept
+markers on the front end (``runs/route_partitions_5.rst``) and was not tried on run 7.
