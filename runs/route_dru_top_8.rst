@@ -75,9 +75,26 @@ fill router's skid and stage registers (118), the status counters and the coeffi
 In 10 um strips the spine holds 70 to 82% cell area from x = 60 to 110 um and under 25%
 from x = 160 to 400 um. The global route had no overflow.
 
-The cause is the design repair on the scaled estimate: it inserted 1,027 buffers in 450
-nets, against 477 in 225 nets in run 10, whose route was clean in 45 minutes, and put
-them beside their drivers at the spine's west end, where the fill router drives the long
-nets to the slices. A trial on run 12's tree (scratch, to global routing only) repairs
-transitions on the platform's figures and only timing on the scaled ones
-(``runs/grt_dru_top_12t.rst`` when it has run).
+The design repair on the scaled estimate inserted 1,027 buffers in 450 nets, against
+477 in 225 nets in run 10, whose route was clean in 45 minutes. A trial on run 12's tree
+(scratch, ``do-5_1_grt`` in its own folder, eight threads) repaired transitions on the
+platform's figures and only timing on the scaled ones:
+
+::
+
+                                      run 12              trial
+   design repair                      1,027 buffers       495 buffers in 233 nets
+   pins over the limit after it       -                   16 on the scaled reading
+   hold branch (20 ps)                318 buffers         353 buffers
+   after global routing (scaled)      -6.79 / +11.03 ps   -15.73 / +0.04 ps
+   box x = 88 to 102 um               144 um2 (86%),      136 um2 (81%),
+                                      330 repair buffers  271 repair buffers
+
+The box stays nearly as full without the scaled design repair: most of its load is the
+fill router's registers and the placement stage's repair buffers (99 and 103 ``place``
+buffers), so the design repair's scale is not the whole cause. Run 11, with more buffers
+(1,102 in the design repair, 1,026 hold-branch buffers), had 594 markers after its ninth
+pass against run 12's 1,486, and the two differ further in their chain order (run 12's
+chain 0 runs out and back through the spine) and in the tree step's moved delay buffer.
+The cause is not settled; a detailed route of the trial's global routes was started to
+compare its passes with run 12's.

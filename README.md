@@ -17,14 +17,16 @@ synthesis showed to be nearest the planned cell counts.
 The slice is its run 7, built by `make` with the flow files of commit 7083fa2 at eight
 threads and signed off with a whole `signoff run` (`runs/route_partitions_7.rst`). The
 front end was built by `make` at commit 667513a at four threads (`runs/route_partitions_5.rst`)
-and its B0 at commit 1e4cca3 (`runs/route_partitions_6.rst`). The top is run 10, built by
-`make` on the partitions of commit 667513a with the flow files of commit 8dbfeec and
-signed off with a whole `signoff run` (`runs/route_dru_top_6.rst`); slice run 7 moved
-some of the slice's south-edge pins, so the top must be built again on it (run 11 was
-started, `runs/route_dru_top_7.rst`). Every sign-off run is recorded in
-`runs/signoff.csv`. Flat timing, scan shift, the SRAM lead, B0 sizes and moves and SLVT
-share come from our own scripts. The bench figures are from the sign-off runs' bench
-check. SRAM timing and power rest on the macro's typical-only model and are estimates.
+and its B0 with the B0 scripts of commit 7dd05d2 (`runs/route_partitions_8.rst`). The top
+figures are from run 10, built by `make` on the partitions of commit 667513a with the flow
+files of commit 8dbfeec and signed off with a whole `signoff run` (`runs/route_dru_top_6.rst`);
+slice run 7 moved some of the slice's south-edge pins, and the top's rebuild on it (run 12,
+flow files of commit af85aa0) met -6.8 ps of setup on its global routes but did not finish
+its detailed route (`runs/route_dru_top_8.rst`). Every sign-off run is recorded in
+`runs/signoff.csv`. Flat timing, scan shift, the SRAM lead, B0 sizes, moves and
+transitions and SLVT share come from our own scripts. The bench figures are from the
+sign-off runs' bench check. SRAM timing and power rest on the macro's typical-only model
+and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -45,14 +47,15 @@ check. SRAM timing and power rest on the macro's typical-only model and are esti
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,680, front end 31,087, top 9,491 | over plan |
 | SLVT share | at most 32% per level | front end 10.9%, slice run 7 5.1%, top run 10 13.2% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +2.0 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, no pin over 120 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice: not run on run 7 (on the slice of commit 667513a: routed, setup -27.8 ps, hold -6.0 ps, 5 pins over 120 ps, not signed off); top: not run on run 10 | front end met; slice and top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, no pin over 120 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7: best try setup +5.4 ps but hold -4.8 ps at FF, second try setup -1.4 ps, hold -7.4 ps, 13 data pins over 120 ps, 2.96% added (flow's own extraction, not signed off); top: not run on slice run 7 | front end met; slice and top open |
 
 ## Status
 
 Signed off: `SIGNOFF PASS dru_slice`, slice run 7 (flow files of commit 7083fa2,
 `runs/route_partitions_7.rst`); `SIGNOFF PASS dru_frontend` at commit 667513a and
-`SIGNOFF PASS dru_frontend-b0`, its B0 revision, built at commit 1e4cca3
-(`runs/route_partitions_6.rst`).
+`SIGNOFF PASS dru_frontend-b0`, its B0 revision, built with the B0 scripts of commit
+7dd05d2 (`runs/route_partitions_8.rst`; the B0 scripts changed after it, so `make` builds
+it again).
 
 Not signed off:
 
@@ -61,7 +64,7 @@ Not signed off:
   (33.6 ps) and whose row is removed; open are setup -94.7 ps at SS, hold -5.8 ps at FF,
   87 pins over 160 ps, IR 2.14% and 2.46% against 2%, and the slice's verdict under
   `levels` (`runs/route_dru_top_6.rst`). Run 10 stands on the slice of commit 667513a,
-  whose pins slice run 7 moved; the top on slice run 7 is not built and signed off yet.
+  whose pins slice run 7 moved; the top on slice run 7 is not routed yet.
 - B0 of the slice and the top, and release 1.0, which needs every level signed off.
 
 RTL freeze: the RTL was frozen at commit ad2476a. Changes since, each from a failing
@@ -92,18 +95,22 @@ Open, each listed in `signoff/pending` with its figure and cause:
   the fill router, whose ready reaches about 800 register enables in the same cycle;
   the repairs after global routing had read it as met, since on the top the global
   routes' estimate was 95 ps better than the extracted layout at the median of the
-  near-failing endpoints (`runs/route_dru_top_7.rst`). Run 11 reads the global routes with
-  the layer figures scaled by 1.3, mends hold on the paths' own branches, and gets the
-  sign-off ECO in flavour swaps; its figures are in `runs/route_dru_top_7.rst`, and it is
-  not signed off.
+  near-failing endpoints (`runs/route_dru_top_7.rst`). Run 12 reads the global routes
+  with the layer figures scaled by 1.3, orders the scan chains by their ends and mends
+  hold on the paths' own branches: -6.8 ps and +11.0 ps on the scaled estimate, but its
+  detailed route stalled at 457 markers in one box of the spine's west end, 86% full of
+  cells, and was stopped (`runs/route_dru_top_8.rst`).
 - the top's transitions (87 pins in run 10), its hold (-5.8 ps at FF), its IR at the
   parent's feed points (2.14% and 2.46% in run 10; slice run 7 leaves room for two more
   spine straps where the drop was worst), and flat timing (setup -99.1 ps at SS on
   boundary paths, hold -8.0 ps at SS).
-- B0: not run on slice run 7. On the slice of commit 667513a it routed clean but missed
-  setup (-27.8 ps) and hold (-6.0 ps on `coef_valid`); its whole reroute loses the setup
-  that A0's sign-off ECO now wins by flavour swaps. The top's B0 waits for the slice's B0
-  views. Release 1.0 is not made.
+- B0 of the slice: the ECO routes the whole level again, which cost 20 to 34 ps of setup
+  on run 7, and the flavour swaps after the route win it back only by speeding up the
+  `coef_valid` input paths, whose hold at FF then misses (-4.8 and -7.4 ps in two tries,
+  `runs/route_partitions_8.rst`). The slice's B0 limits data transitions on the clocks'
+  data paths, since the frozen tree has pins at up to 128.7 ps at SS; the timer holds the
+  tree to that limit too, so `scripts/b0_slew.tcl` reads data and clock pins apart. The
+  top's B0 waits for the slice's B0 views and a routed top. Release 1.0 is not made.
 
 ## Layout of the repository
 
@@ -116,7 +123,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 | `flow/` | ORFS configuration and Tcl hooks per level (`flow/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/` | design descriptions read by sign-off (file lists by `scripts/update_designs.py`) |
-| `scripts/` | the project's own checks: floorplan, SLVT share, scan chains, scan shift, flat timing, SRAM clock lead, B0 size and moves, feed points, hand-off files, four-state run, hand mutants |
+| `scripts/` | the project's own checks: floorplan, SLVT share, scan chains, scan shift, flat timing, SRAM clock lead, B0 size, moves and transitions, feed points, hand-off files, four-state run, hand mutants |
 | `eco/` | the B0 timing ECO: its script, SDCs and make rules |
 | `runs/` | run table, run records and layout pictures |
 
@@ -147,5 +154,6 @@ in `runs/signoff.csv`, and the project's own checks on the same databases, `make
 own-checks`), `make sram-lead` (the SRAM clock's lead on the slice's final database), `make b0-eco-LEVEL` and `make signoff-b0-LEVEL` (the B0 ECO and
 its sign-off, `eco/README.rst`), `make handoff` (the hand-off views in `build/handoff`),
 `make scan-shift`, `make flat-timing`, `make b0-LEVEL` (the B0 size on A0's layout),
+`make b0-slew-LEVEL` (B0's transitions, data and clock pins apart),
 `make coverage`, `make check-cases` (each of the project's own checks failing on a bad
 input) and `make bench`.
