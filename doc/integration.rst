@@ -334,12 +334,18 @@ A B0 revision is handed off from its own results folder with
 ``make handoff HANDOFF_VARIANT=FOLDER HANDOFF_CONSTRAINTS=DIR``, where ``DIR`` holds the
 B0 SDC files, and its views go to ``build/handoff/FOLDER/LEVEL``.
 ``make handoff-check HANDOFF_VARIANT=FOLDER`` compares its pins with ``doc/handoff``, which must pass, since B0
-keeps every pin. No B0 layout is recorded in ``runs/`` at this commit.
-``scripts/b0_measure.tcl`` measures
-the repair in scratch sessions on each level's final database: front end 24 cells added
-(0.07%), slice 258 (0.61%), top 259 (1.34%). The 1 um move and the 120 ps transition are
-missed at every level, and setup at the slice (-48.5 ps) and the top (-267.8 ps)
-(``runs/route_partitions_3.rst``, ``runs/route_dru_top_5.rst``).
+keeps every pin.
+
+B0's limit is on data transitions. The front end's and the top's B0 SDC files hold every
+pin to 120 ps; the slice's hold the clocks' data paths to it, since the slice's frozen
+tree has pins at up to 128.7 ps at SS, which meet A0's 160 ps (``eco/README.rst``).
+
+The front end's B0 is signed off: ``SIGNOFF PASS dru_frontend-b0``, setup +6.6 ps at SS
+and hold +3.8 ps at FF with the B0 uncertainty, 502 cells added (1.42%), largest move
+0.918 um (``runs/route_partitions_8.rst``). The slice's B0 is not: on slice run 7 the
+ECO's route of the whole level lost 20 to 34 ps of setup, and the flavour swaps that won
+it back left hold at FF at -4.8 and -7.4 ps in two tries. The top's B0 is not built on the
+current partitions.
 
 Scan
 ----
@@ -383,41 +389,40 @@ sequence between queries.
 Sign-off status
 ---------------
 
-No level is signed off. Each figure below comes from a whole ``signoff run`` of the level,
-recorded in ``runs/signoff.csv``, and every open item has its row in ``signoff/pending``.
-The partitions are the flow finishes of commit 97a4616, signed off at commit 2830f8e
-(``runs/route_partitions_3.rst``), and the top is run 6 on their views
-(``runs/route_dru_top_5.rst``). No level went through the sign-off ECO.
+Each verdict below comes from a whole ``signoff run`` of the level, recorded in
+``runs/signoff.csv``, and every open item has its row in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - verdict
-     - what is open
-   * - ``dru_frontend``
-     - SIGNOFF OPEN
-     - ``coef_data[31]`` at 160 ps at SS in both modes, at the transition limit; setup
-       +0.5 ps and hold +6.4 ps are met
+     - layout and record
    * - ``dru_slice``
-     - SIGNOFF OPEN
-     - setup -68.0 ps at SS over 120 endpoints (the divider); hold -3.3 ps at FF over 4
-       endpoints (``fill_data[222]``); 230 pins over 160 ps at SS, worst 335.1 ps on the
-       SRAM clock branch; clock-pin slew 311.2 ps at TT at 2 pins against 60 ps
-   * - ``dru_top``, run 6
+     - SIGNOFF PASS
+     - slice run 7, flow files of commit 7083fa2 (``runs/route_partitions_7.rst``):
+       setup +1.68 ps at SS, hold +3.93 ps at FF, no pin over 160 ps, IR 0.48%
+   * - ``dru_frontend``
+     - SIGNOFF PASS
+     - commit 667513a (``runs/route_partitions_5.rst``)
+   * - ``dru_frontend-b0``
+     - SIGNOFF PASS
+     - the front end's B0 with the B0 scripts of commit 7dd05d2
+       (``runs/route_partitions_8.rst``)
+   * - ``dru_slice-b0``
+     - not signed off
+     - two tries on slice run 7, not signed off by the flow's own figures
+       (``runs/route_partitions_8.rst``); no sign-off run made
+   * - ``dru_top``
      - SIGNOFF FAIL
-     - port skew 324.8 ps at SS against 45.5 ps (``clocks``, which failed because it had no
-       pending row when the run was made); setup -267.8 ps at SS over 342 endpoints, into
-       the result merge's skid; recovery -110.4 ps (``rst_n`` into the reset synchronizer);
-       hold -22.4 ps at FF over 75 endpoints (``fill_tdata`` into the port skid); 102 pins
-       over 160 ps at SS, worst ``scan_out[3]`` at 605 ps; IR drop as above; neither
-       partition passes (``levels``)
+     - run 10, on the partitions of commit 667513a (``runs/route_dru_top_6.rst``): setup
+       -94.7 ps at SS (``u_slice2/fill_ready`` into the fill router), hold -5.8 ps at FF
+       (``result_tready``), 87 pins over 160 ps, IR 2.14% and 2.46% against 2%, and the
+       slice's verdict under ``levels``. The top on slice run 7 (run 12) was not routed
+       (``runs/route_dru_top_8.rst``).
+   * - ``dru_top-b0``
+     - not built
+     - it needs the slice's B0 views and a routed top
 
-Our own flat timing of run 6 (``make flat-timing``) reads setup -267.8 ps at SS, and hold
--102.1 ps at SS and -55.6 ps at FF, on ``fill_tdata`` into the port skid. The top's port
-skew comes from the clock balance, which measured only 15 of the top's 1,877 registers in
-run 6. Its fix (``flow/clock_balance.tcl``) has not been run through the flow, and the
-sign-off ECO is switched off at every level (``FLOW_ECO_LEVELS``), so a top rebuilt from
-this commit will differ from run 6. An earlier front end (commit d34bd28) read
-``SIGNOFF PASS dru_frontend`` after a sign-off ECO checked by hand
-(``runs/eco_dru_frontend_1.rst``), but that layout is not the one handed off.
+Our own flat timing of run 10 (``make flat-timing``) reads setup -99.1 ps at SS over 495
+endpoints, all on boundary paths, and hold -8.0 ps at SS and -3.2 ps at FF.
