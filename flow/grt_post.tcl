@@ -11,6 +11,10 @@
 # to detailed routing. The front end's first route leaves none, and it keeps ORFS's rounds.
 estimate_parasitics -global_routing
 repair_design_helper
+# a level's own step between the two repairs (the top's estimate scale, dru_top/grt_post.tcl)
+if { [info commands ::flow_after_design_repair] ne "" } {
+  ::flow_after_design_repair
+}
 estimate_parasitics -global_routing
 repair_timing_helper
 # hold on a path's own branch, where the repair left an endpoint short (FLOW_HOLD_BRANCH_PS

@@ -7,8 +7,8 @@
 # at SS, where the path had 85 ps, and the margin of 40 ps left too little room for it
 # (runs/grt_dru_top_9.rst). The round below may use setup down to the smaller margin.
 #
-# The repairs read the global routes with the platform's layer resistance and capacitance
-# scaled by 1.3 first. Run 10's routed top, extracted, against a fresh global route of the
+# The timing repairs read the global routes with the platform's layer resistance and
+# capacitance scaled by 1.3. Run 10's routed top, extracted, against a fresh global route of the
 # same netlist with the platform's figures: the routed wires of its long nets carried 10 to
 # 54% more capacitance than the estimate, and on the 673 endpoints within 50 ps of failing
 # the routed slack was 95 ps worse at the median (128 ps at the tenth percentile), with
@@ -31,16 +31,25 @@ set_propagated_clock [all_clocks]
 set balance_ps $::env(FLOW_CLOCK_BALANCE_PS)
 unset ::env(FLOW_CLOCK_BALANCE_PS)
 
+# The scale serves the timing repairs only: the design repair reads the platform's figures.
+# On run 12 the design repair on the scaled figures inserted 1,027 buffers (run 10: 477),
+# the spine's west end held 86% cell area in its worst 14 x 12 um, and the detailed route
+# stalled at 457 markers there after 16 passes. A trial on the same tree with the design
+# repair on the platform's figures inserted 495 buffers and left 16 pins over the limit on
+# the scaled reading; its detailed route had 248 markers after 11 passes, against run
+# 12's 796 (runs/route_dru_top_8.rst).
 set ::grt_rc_scale 1.3
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $rc_file] "\n"] {
-  if { [regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c] } {
-    set_layer_rc -layer $layer -resistance [expr {$r * $::grt_rc_scale}] \
-      -capacitance [expr {$c * $::grt_rc_scale}]
-    utl::info FLW 747 "Global-route estimate of $layer: R and C scaled by $::grt_rc_scale"
+proc ::flow_after_design_repair { } {
+  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $rc_file] "\n"] {
+    if { [regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c] } {
+      set_layer_rc -layer $layer -resistance [expr {$r * $::grt_rc_scale}] \
+        -capacitance [expr {$c * $::grt_rc_scale}]
+      utl::info FLW 747 "Global-route estimate of $layer: R and C scaled by $::grt_rc_scale"
+    }
   }
+  close $rc_file
 }
-close $rc_file
 source $::env(FLOW_DIR)/grt_post.tcl
 set ::env(FLOW_CLOCK_BALANCE_PS) $balance_ps
 
