@@ -96,5 +96,20 @@ buffers), so the design repair's scale is not the whole cause. Run 11, with more
 (1,102 in the design repair, 1,026 hold-branch buffers), had 594 markers after its ninth
 pass against run 12's 1,486, and the two differ further in their chain order (run 12's
 chain 0 runs out and back through the spine) and in the tree step's moved delay buffer.
-The cause is not settled; a detailed route of the trial's global routes was started to
-compare its passes with run 12's.
+The trial's global routes were then routed in detail in the same scratch folder
+(``do-5_2_route``, eight threads):
+
+::
+
+   pass     0      1     2     3     4     5     6    7    8    9    10   11
+   trial    13149  5010  4739  1893  1149  1027  955  818  695  538  366  248
+   run 12   17041  7440  6830  3581  2786  2219  1840 1685 1526 1486 950  796
+
+The trial's route follows run 11's (260 after pass 11) rather than run 12's, so the design
+repair's buffers on the scaled figures are what made run 12's spine unroutable in
+practice, although the box's cell area changed only from 86% to 81%. The top's flow now
+repairs transitions on the platform's figures and timing on the scaled ones
+(``flow/dru_top/grt_post.tcl``, with a hook between the two repairs in
+``flow/grt_post.tcl``), as in the trial. The price is setup on the estimate: -15.7 ps
+against -6.8 ps after global routing, and hold at +0.04 ps after the hold-only round
+against +11.0 ps. The trial's route was not finished when this record was written.
