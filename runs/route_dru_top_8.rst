@@ -105,9 +105,10 @@ The trial's global routes were then routed in detail in the same scratch folder
    trial    13149  5010  4739  1893  1149  1027  955  818  695  538  366  248
    run 12   17041  7440  6830  3581  2786  2219  1840 1685 1526 1486 950  796
 
-The trial's route follows run 11's (260 after pass 11) rather than run 12's, so the design
-repair's buffers on the scaled figures are what made run 12's spine unroutable in
-practice, although the box's cell area changed only from 86% to 81%. The top's flow now
+The trial's route follows run 11's (260 after pass 11) rather than run 12's. The two
+differ only in the repairs after global routing, which points to the design repair's
+buffers on the scaled figures as what stalled run 12's route, although the box's cell
+area changed only from 86% to 81%; one trial is all that shows it. The top's flow now
 repairs transitions on the platform's figures and timing on the scaled ones
 (``flow/dru_top/grt_post.tcl``, with a hook between the two repairs in
 ``flow/grt_post.tcl``), as in the trial. The price is setup on the estimate: -15.7 ps
