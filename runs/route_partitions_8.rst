@@ -115,3 +115,16 @@ places before the route cannot see the routed delays. What is left for the slice
 a form that keeps A0's wires where nothing changed, so that A0's closed setup stands;
 the earlier route of the changed nets and their neighbours (``ECO_REROUTE = part``) kept
 markers on the front end (``runs/route_partitions_5.rst``) and was not tried on run 7.
+
+Slice, B0 with the route of the changed nets only (scratch, stopped)
+--------------------------------------------------------------------
+
+The same ECO with ``ECO_REROUTE = part`` (the changed nets and their neighbours within
+``ECO_HALO_UM`` = 0.3 um lose their wires, the rest keep A0's), in a scratch folder on
+run 7's results, eight threads, B0 scripts of commit a4da888: the repairs as in the
+second try (setup +3.08 ps, hold -1.57 ps); the route took 16,277 nets, 14,034 of them
+neighbours', and kept A0's wires on 26,014. Its first detailed route ended with 13
+markers after 37 minutes (peak 36.9 GB), and the rounds on the nets at the markers
+(``flow/eco_rounds.tcl``) held 13 to 198, then 16 to 18, for five more passes, when it
+was stopped. It has no extraction, so whether A0's setup survives this route is not
+known.
