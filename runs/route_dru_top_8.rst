@@ -101,9 +101,9 @@ The trial's global routes were then routed in detail in the same scratch folder
 
 ::
 
-   pass     0      1     2     3     4     5     6    7    8    9    10   11
-   trial    13149  5010  4739  1893  1149  1027  955  818  695  538  366  248
-   run 12   17041  7440  6830  3581  2786  2219  1840 1685 1526 1486 950  796
+   pass     0      1     2     3     4     5     6    7    8    9    10   11   12   13   14   15   16   17
+   trial    13149  5010  4739  1893  1149  1027  955  818  695  538  366  248  195  119  79   71   71   71
+   run 12   17041  7440  6830  3581  2786  2219  1840 1685 1526 1486 950  796  641  639  613  491  457  2143
 
 The trial's route follows run 11's (260 after pass 11) rather than run 12's. The two
 differ only in the repairs after global routing, which points to the design repair's
@@ -113,4 +113,11 @@ repairs transitions on the platform's figures and timing on the scaled ones
 (``flow/dru_top/grt_post.tcl``, with a hook between the two repairs in
 ``flow/grt_post.tcl``), as in the trial. The price is setup on the estimate: -15.7 ps
 against -6.8 ps after global routing, and hold at +0.04 ps after the hold-only round
-against +11.0 ps. The trial's route was not finished when this record was written.
+against +11.0 ps.
+
+The trial's route then stalled at 71 markers for passes 15 to 17 and was stopped. Its
+DRC report of the 15th pass puts all 71 in the same box (63 at x = 90 to 100 um), so the
+design repair's scale was the larger part of run 12's stall but not all of it: the box
+itself, 81% cell area with the fill router's registers and 271 repair buffers, does not
+route. What is left is to thin that box (the fill router's registers spread along the
+spine, or the placement stage's buffers kept out of it), judged by a detailed route.

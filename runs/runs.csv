@@ -72,7 +72,7 @@ grt_dru_top_11t,dru_top,grt trial on the slice views of commit 667513a (scaled e
 grt_dru_top_11,dru_top,global routing of run 11 (scaled estimate; scan_out[0] chain tail 400 um from its port),-168.3,n/a,11.0,0,n/a,n/a,n/a,a827f42
 grt_dru_top_12,dru_top,global routing of run 12 (scaled estimate),-6.79,n/a,11.03,0,n/a,n/a,n/a,af85aa0
 route_dru_top_12,dru_top,detailed route stopped in pass 18 (457 markers after pass 16),n/a,n/a,n/a,0,2143,n/a,n/a,af85aa0
-grt_dru_top_12t,dru_top,grt trial on run 12's tree: design repair on the platform's figures (scratch; not routed),-15.73,n/a,0.04,0,n/a,n/a,n/a,af85aa0+trial
+grt_dru_top_12t,dru_top,grt trial on run 12's tree: design repair on the platform's figures (scratch; route stalled at 71 markers in passes 15-17),-15.73,n/a,0.04,0,n/a,n/a,n/a,af85aa0+trial
 b0_dru_frontend_8,dru_frontend,B0 ECO + flavour swaps; SIGNOFF PASS dru_frontend-b0,6.63,n/a,3.78,0,0,n/a,n/a,7dd05d2
 b0_dru_slice_8a,dru_slice,B0 ECO + flavour swaps (flow's extraction; not signed off),5.40,n/a,-4.83,0,0,n/a,n/a,7dd05d2
 b0_dru_slice_8c,dru_slice,B0 ECO with hold branch + flavour swaps (flow's extraction; not signed off),-1.36,n/a,-7.44,0,0,n/a,n/a,a4da888

@@ -37,7 +37,7 @@ unset ::env(FLOW_CLOCK_BALANCE_PS)
 # stalled at 457 markers there after 16 passes. A trial on the same tree with the design
 # repair on the platform's figures inserted 495 buffers and left 16 pins over the limit on
 # the scaled reading; its detailed route had 248 markers after 11 passes, against run
-# 12's 796 (runs/route_dru_top_8.rst).
+# 12's 796, but stalled at 71 in the same spot from the 15th pass (runs/route_dru_top_8.rst).
 set ::grt_rc_scale 1.3
 proc ::flow_after_design_repair { } {
   set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]

@@ -99,7 +99,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
   with the layer figures scaled by 1.3, orders the scan chains by their ends and mends
   hold on the paths' own branches: -6.8 ps and +11.0 ps on the scaled estimate, but its
   detailed route stalled at 457 markers in one box of the spine's west end, 86% full of
-  cells, and was stopped (`runs/route_dru_top_8.rst`).
+  cells, and was stopped. With the transitions repaired on the platform's figures, as the
+  flow now does, a trial route of the same tree stalled at 71 markers in the same box
+  (`runs/route_dru_top_8.rst`); the box's cells need spreading.
 - the top's transitions (87 pins in run 10), its hold (-5.8 ps at FF), its IR at the
   parent's feed points (2.14% and 2.46% in run 10; slice run 7 leaves room for two more
   spine straps where the drop was worst), and flat timing (setup -99.1 ps at SS on
