@@ -33,24 +33,7 @@ proc scan_location { inst } {
 # gated and free branches the tree leaves up to 100 ps of skew, which the short SI paths
 # would need hold buffers for. Synchronizer groups count as one unit, at their first stage.
 proc scan_order { insts column } {
-  set units [dict create]
-  foreach inst $insts {
-    set name [$inst getName]
-    if { [regexp {^(.*_sync)\\?\.stage\\?\[(\d+)\\?\]} $name -> group stage] } {
-      dict lappend units $group [list $stage $inst]
-    } else {
-      dict set units $name [list [list 0 $inst]]
-    }
-  }
-
-  set branches [dict create]
-  dict for {key members} $units {
-    set members [lsort -integer -index 0 $members]
-    set first [lindex $members 0 1]
-    lassign [scan_location $first] x y
-    set clock [[[$first findITerm CLK] getNet] getName]
-    dict lappend branches $clock [list $x $y $members]
-  }
+  set branches [scan_units $insts]
 
   # branches by the column of their centre, then each branch column by column
   set ordered {}
