@@ -13,14 +13,21 @@ export PDN_TCL = $(FLOW_DIR)/dru_top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# The front end spans the full height, so cells that join the west channel to the spine
-# pull into it, and global placement diverges past an overflow of about 0.2. We stop it at
-# 0.3 and leave the rest to the legalizer, which has the channels 85% free.
+# Global placement runs to an overflow of 0.15. Stopped at 0.3 (runs 7 to 12), it left
+# the overflow to the legalizer, which packed the fill router's registers into the spine's
+# west end: on run 12's placement the fullest 14 x 12 um window of the spine (x = 92 to
+# 106 um) held 70% cell area, and after the repairs of global routing 86%, where detailed
+# routing stalled. On the same floorplan (scratch, four threads) placement at 0.15 took
+# 50 more iterations and its fullest window holds 51%, with 18,355 cells against 19,722 and
+# setup +44.0 ps against -43.1 ps on the placement estimate (runs/route_dru_top_9.rst). The
+# old note that global placement diverges past 0.2 held for earlier floorplans; at 0.10 it
+# converged too, with more cells (18,824) and less setup (+19.4 ps).
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
-# Stopped there, a register can still stand 25 um inside a block (a ring register over
-# u_slice0 failed legalization with DPL-0036 on the default search), so the legalizer
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.15
+# Where global placement stops, a register can still stand inside a block (at 0.3 a ring
+# register 25 um over u_slice0 failed legalization with DPL-0036 on the default search),
+# so the legalizer
 # searches as far as the repair's does (grt_pre.tcl).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
