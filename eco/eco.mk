@@ -26,11 +26,18 @@ B0_CHECK_IN = $(FLOW_ROOT)/scripts/b0_check.tcl
 
 # ECO settings passed on (eco/eco.tcl), each from NAME_LEVEL if that is set, else NAME;
 # ECO_HALO_UM narrows the neighbours that are rerouted.
-B0_SETTING_NAMES = ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HALO_UM ECO_DROUTE_END_ITER ECO_REROUTE
+B0_SETTING_NAMES = ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_HALO_UM ECO_DROUTE_END_ITER ECO_REROUTE
 B0_SETTINGS = $(foreach name,$(B0_SETTING_NAMES),$(if $($(name)_$(1)),$(name)=$($(name)_$(1)),$(if $($(name)),$(name)=$($(name)))))
 # On the slice a 1 um halo took in 15,346 neighbours' nets, a third of the slice's, whose
 # incremental global route had not ended after 70 minutes (runs/eco_route_1.rst).
 ECO_HALO_UM_dru_slice = 0.3
+# The slice's hold repairs keep 25 ps of setup: on run 7 a hold buffer that the estimate
+# let through with no room took the coef_valid path into u_schedule.incoming[77] from
+# +24.5 ps to -30.8 ps at SS after the reroute, the estimate 24.7 ps short of the routed
+# extraction on that buffer and its driver (runs/route_partitions_9.rst). What the repair
+# leaves goes to the hold branch (flow/hold_branch.tcl), which counts its buffers' delay
+# at SS against the setup through each pin.
+ECO_HOLD_SETUP_MARGIN_dru_slice = 25
 # A route of the changed nets and their neighbours kept 14 markers on the front end of
 # commit 667513a (runs/route_partitions_5.rst); the whole level is routed again from its
 # guides instead (flow/eco_rounds.tcl), which leaves ECO_HALO_UM unused.

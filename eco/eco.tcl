@@ -117,6 +117,12 @@ proc note_step { step } {
 set slew_margin [env_or ECO_SLEW_MARGIN 20]
 set setup_margin [env_or ECO_SETUP_MARGIN 5]
 set hold_margin [env_or ECO_HOLD_MARGIN 5]
+# The setup room that the hold repairs leave, on this session's estimate for the nets they
+# change. On the slice of run 7 the estimate read 74.8 ps for a NOR2x1 and the hold buffer
+# after it (hold15362 on the coef_valid path into u_schedule.incoming[77]) where the
+# rerouted extraction read 99.5 ps, the buffer legalized 4.6 um away: with no room kept,
+# the path went from +24.5 ps to -30.8 ps at SS.
+set hold_setup_margin [env_or ECO_HOLD_SETUP_MARGIN 0]
 
 # transitions and loads
 # scan_en is constant in both modes, so the resizer would leave its net alone though its
@@ -198,7 +204,7 @@ puts "b0: $upsized steps of port buffer sizing"
 # setup, then hold in func and in shift. Buffer removal would take A0 cells out.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 note_step setup
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -verbose
 note_step hold_func
 
 # Hold on a path's own branch (flow/hold_branch.tcl), where the repair above left an
@@ -232,7 +238,7 @@ note_step hold_func
 # port budgets' reference pins can be set only once.
 unset_case_analysis $scan_en
 set_case_analysis 1 $scan_en
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -verbose
 note_step hold_shift
 unset_case_analysis $scan_en
 set_case_analysis 0 $scan_en
