@@ -97,3 +97,22 @@ more under its pending row (``dru_top:slack``, ``dru_top:electrical``, ``dru_top
 The IR drop's worst point moved off the spine's west tap, where run 10's placement had
 packed the fill router and the tap's leaf buffers. The four rows were removed from
 ``signoff/pending``, and the run was made again (below).
+
+Own checks on run 13
+--------------------
+
+::
+
+   make own-checks-dru_top     scan shift through all six chains: PASS; SLVT 17.4% of 14,728
+                               cells (limit 32%): PASS; floorplan at placement (18,368 cells,
+                               utilization 17.8% of 10,465 um2 placeable): PASS; chains:
+                               2,065 scan flops, all in chains: PASS
+   make flat-timing            first with the SDC's at_mean_arrival read on the flat
+                               netlist: func hold -19.9 ps at SS (16 endpoints) and -8.1 ps
+                               at TT, every miss on a top input; the budgets counted from a
+                               pin 629.0 ps into the tree at SS, where the top's own
+                               session counts from 760.0 ps (u_fill_router.fill_data[101]).
+                               With the top's own reference pins (scripts/flat_timing.tcl,
+                               commit b5cc4b6): PASS, no violation in func or shift at SS,
+                               TT or FF; func setup +3.2 ps at SS, hold +10.0 / +8.0 /
+                               +4.8 ps at SS / TT / FF; shift hold +4.8 ps at FF

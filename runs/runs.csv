@@ -76,3 +76,8 @@ grt_dru_top_12t,dru_top,grt trial on run 12's tree: design repair on the platfor
 b0_dru_frontend_8,dru_frontend,B0 ECO + flavour swaps; SIGNOFF PASS dru_frontend-b0,6.63,n/a,3.78,0,0,n/a,n/a,7dd05d2
 b0_dru_slice_8a,dru_slice,B0 ECO + flavour swaps (flow's extraction; not signed off),5.40,n/a,-4.83,0,0,n/a,n/a,7dd05d2
 b0_dru_slice_8c,dru_slice,B0 ECO with hold branch + flavour swaps (flow's extraction; not signed off),-1.36,n/a,-7.44,0,0,n/a,n/a,a4da888
+place_dru_top_12t,dru_top,placement trial: global placement to overflow 0.15 on run 12's floorplan (scratch; fullest spine window 51%),44.0,0.0,-5.4,n/a,n/a,n/a,18355,ee8b0b8+trial
+grt_dru_top_13,dru_top,global routing of run 13 (scaled estimate),0.16,n/a,11.01,0,n/a,n/a,n/a,ee8b0b8
+route_dru_top_13,dru_top,routed clean after 6 passes + flavour swaps; signoff setup/hold figures,8.1,0.0,1.5,0,0,1989,n/a,ee8b0b8
+b0_dru_frontend_9,dru_frontend,B0 ECO + flavour swaps; SIGNOFF PASS dru_frontend-b0,5.27,n/a,3.78,0,0,n/a,n/a,e35ccbf
+b0_dru_slice_9,dru_slice,B0 ECO with hold repairs keeping 25 ps of setup + flavour swaps (flow's extraction; not signed off),5.05,n/a,-3.10,0,0,n/a,n/a,e35ccbf
