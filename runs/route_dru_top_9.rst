@@ -116,3 +116,14 @@ Own checks on run 13
                                commit b5cc4b6): PASS, no violation in func or shift at SS,
                                TT or FF; func setup +3.2 ps at SS, hold +10.0 / +8.0 /
                                +4.8 ps at SS / TT / FF; shift hold +4.8 ps at FF
+
+Sign-off of run 13
+------------------
+
+The second whole ``signoff run`` (``make signoff-dru_top``, four jobs, the same databases,
+pending rows as in commit e8941ac) gave ``SIGNOFF PASS dru_top: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record``, with the figures of the first run
+above (setup +8.1 ps at SS, hold +1.5 ps at FF, IR 1.45% and 1.51%, 14,752 placed
+cells, 1,989.3 um2 of cells, 438.5 mW of which 430.5 mW is the SRAM model's estimate).
+``levels`` read ``build/signoff/dru_slice/report.json`` (slice run 7) and
+``build/signoff/dru_frontend/report.json`` as PASS.

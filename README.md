@@ -17,16 +17,13 @@ synthesis showed to be nearest the planned cell counts.
 The slice is its run 7, built by `make` with the flow files of commit 7083fa2 at eight
 threads and signed off with a whole `signoff run` (`runs/route_partitions_7.rst`). The
 front end was built by `make` at commit 667513a at four threads (`runs/route_partitions_5.rst`)
-and its B0 with the B0 scripts of commit 7dd05d2 (`runs/route_partitions_8.rst`). The top
-figures are from run 10, built by `make` on the partitions of commit 667513a with the flow
-files of commit 8dbfeec and signed off with a whole `signoff run` (`runs/route_dru_top_6.rst`);
-slice run 7 moved some of the slice's south-edge pins, and the top's rebuild on it (run 12,
-flow files of commit af85aa0) met -6.8 ps of setup on its global routes but did not finish
-its detailed route (`runs/route_dru_top_8.rst`). Every sign-off run is recorded in
-`runs/signoff.csv`. Flat timing, scan shift, the SRAM lead, B0 sizes, moves and
-transitions and SLVT share come from our own scripts. The bench figures are from the
-sign-off runs' bench check. SRAM timing and power rest on the macro's typical-only model
-and are estimates.
+and its B0 with the B0 scripts of commit e35ccbf (`runs/route_partitions_9.rst`). The top
+is its run 13, built by `make` at eight threads on those two partitions with the flow files
+of commit ee8b0b8 and signed off with a whole `signoff run`, recorded at commit e8941ac
+(`runs/route_dru_top_9.rst`). Every sign-off run is recorded in `runs/signoff.csv`. Flat
+timing, scan shift, the SRAM lead, B0 sizes, moves and transitions and SLVT share come
+from our own scripts. The bench figures are from the sign-off runs' bench check. SRAM
+timing and power rest on the macro's typical-only model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -34,38 +31,36 @@ and are estimates.
 | peak cycles per query | 512 / lanes = 256 | 256 | met (bench `peak`) |
 | sustained cycles per query | at most 576 / lanes = 288 | 256 | met (bench `sustained`) |
 | head latency | at most 384 / lanes = 192 cycles | 156 | met (bench `peak`) |
-| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +1.2 ps; slice run 7 +1.7 ps (commit 667513a: -23.1 ps); top run 10 -94.7 ps (363 endpoints, `u_slice2/fill_ready` into `u_fill_router.u_skid`; run 6 -267.8 ps) | front end and slice met; top open |
-| hold at FF, 5 ps | no violation | front end +8.0 ps; slice run 7 +3.9 ps (commit 667513a: -1.2 ps); top run 10 -5.8 ps (10 endpoints, `result_tready` into `u_result_merge.u_skid`; run 6 -22.4 ps) | front end and slice met; top open |
-| transition | at most 160 ps | front end and slice run 7 none over (slice of commit 667513a: one pin at 162.1 ps); top run 10 87 pins at SS (worst 202 ps, `port_buffer_7043/A`; run 6 102, worst 605 ps) | front end and slice met; top open |
-| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 21.0 ps, 30.8 ps; slice run 7 20.7 ps, 51.5 ps; top run 10 33.6 ps, 21.8 ps (run 6 port skew 324.8 ps) | met at every level |
+| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +1.2 ps; slice run 7 +1.7 ps; top run 13 +8.1 ps (`fill_tvalid` into `u_query_in.fill_count[31]`; run 10 -94.7 ps) | met at every level |
+| hold at FF, 5 ps | no violation | front end +8.0 ps; slice run 7 +3.9 ps; top run 13 +1.5 ps (`fill_tdata[135]` into `u_fill_router.u_skid`; run 10 -5.8 ps) | met at every level |
+| transition | at most 160 ps | none over at any level; top run 13 worst 157.4 ps at SS (`place6990/A`; run 10 87 pins over) | met at every level |
+| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 21.0 ps, 30.8 ps; slice run 7 20.7 ps, 51.5 ps; top run 13 23.7 ps, 22.2 ps | met at every level |
 | SRAM clock lead over the bank registers | at least 55 ps at FF | slice run 7: 70.4 ps at FF, 151.6 ps at SS (`make sram-lead`) | met |
-| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at both partitions and at run 10; IR front end 0.24%, slice run 7 0.48%; top run 10 2.14% VDD, 2.46% VSS fed at the parent's M8 crossings (run 6 3.94%) | top's IR open |
-| flat timing across the hierarchy | no violation | top run 10: setup -99.1 ps at SS (495 endpoints, all boundary paths), hold -8.0 ps at SS and -3.2 ps at FF (`scripts/flat_timing.tcl`; run 6 -267.8 ps, -102.1 ps) | open |
-| scan shift through every chain | every chain at every level | PASS at slice run 7, the front end of commit 667513a and the top of run 10 (`scripts/scan_shift.py`) | met |
+| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR front end 0.24%, slice run 7 0.48%, top run 13 1.45% VDD and 1.51% VSS fed at the parent's M8 crossings (run 10 2.14% and 2.46%) | met at every level |
+| flat timing across the hierarchy | no violation | top run 13: func setup +3.2 ps at SS, hold +10.0 / +8.0 / +4.8 ps at SS / TT / FF, shift hold +4.8 ps at FF (`scripts/flat_timing.tcl`, budgets counted from the top's own reference pins) | met |
+| scan shift through every chain | every chain at every level | PASS at slice run 7, the front end of commit 667513a and top run 13 (`scripts/scan_shift.py`) | met |
 | coverage | 90% of lines and branches | 100% at every level | met |
 | mutants | `signoff` mutant check | passes at every level | met |
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,680, front end 31,087, top 9,491 | over plan |
-| SLVT share | at most 32% per level | front end 10.9%, slice run 7 5.1%, top run 10 13.2% (`scripts/check_slvt.tcl`) | met |
+| SLVT share | at most 32% per level | front end 10.9%, slice run 7 5.1%, top run 13 17.4% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, no pin over 120 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7: best try setup +5.4 ps but hold -4.8 ps at FF, second try setup -1.4 ps, hold -7.4 ps, 13 data pins over 120 ps, 2.96% added (flow's own extraction, not signed off); top: not run on slice run 7 | front end met; slice and top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, worst transition 110.8 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7, third try: setup +5.05 ps, hold -3.10 ps at FF, one data pin at 125.7 ps, 2.98% added, largest move 0.648 um (flow's own extraction); top: not measured on run 13 yet (run 6: 1.34% added, setup -267.8 ps, move 7.99 um) | front end met; slice and top open |
 
 ## Status
 
-Signed off: `SIGNOFF PASS dru_slice`, slice run 7 (flow files of commit 7083fa2,
-`runs/route_partitions_7.rst`); `SIGNOFF PASS dru_frontend` at commit 667513a and
-`SIGNOFF PASS dru_frontend-b0`, its B0 revision, built with the B0 scripts of commit
-7dd05d2 (`runs/route_partitions_8.rst`; the B0 scripts changed after it, so `make` builds
-it again).
+Signed off in A0, each with a whole `signoff run`: `SIGNOFF PASS dru_slice` (slice run 7,
+flow files of commit 7083fa2, `runs/route_partitions_7.rst`), `SIGNOFF PASS dru_frontend`
+(commit 667513a, `runs/route_partitions_5.rst`) and `SIGNOFF PASS dru_top` (run 13 on
+those two partitions, flow files of commit ee8b0b8, `runs/route_dru_top_9.rst`), with our
+own flat timing, scan shift, SLVT, floorplan and chain checks passing on the same
+databases. In B0: `SIGNOFF PASS dru_frontend-b0` (B0 scripts of commit e35ccbf,
+`runs/route_partitions_9.rst`). The three A0 levels were built by `make` at the commits
+named, each on the stamps of the one before, not yet from one clean `make signoff`.
 
 Not signed off:
 
-- `SIGNOFF FAIL dru_top` (run 10, flow files of commit 8dbfeec, on the partitions of
-  commit 667513a): the one failure was the pending row for clock skew, which then passed
-  (33.6 ps) and whose row is removed; open are setup -94.7 ps at SS, hold -5.8 ps at FF,
-  87 pins over 160 ps, IR 2.14% and 2.46% against 2%, and the slice's verdict under
-  `levels` (`runs/route_dru_top_6.rst`). Run 10 stands on the slice of commit 667513a,
-  whose pins slice run 7 moved; the top on slice run 7 is not routed yet.
-- B0 of the slice and the top, and release 1.0, which needs every level signed off.
+- B0 of the slice (`signoff/pending`, `b0_dru_slice`) and of the top (`b0_dru_top`).
+- Release 1.0, which needs every level of both revisions signed off from one clean run.
 
 RTL freeze: the RTL was frozen at commit ad2476a. Changes since, each from a failing
 report: the slice's group mux select is decoded a cycle early per parity (commit
@@ -82,37 +77,27 @@ testbench and reference model (eleven runs, 100% line and branch coverage at eve
 level), the mutant check at every level, the four-state Icarus check, constraints by
 mode, scan chains stitched by location at every level with our own chain check, the
 scan shift simulation (every chain at every level), every level built by `make` to GDS
-with a whole sign-off run at fixed thread counts, the slice's sign-off in A0 (run 7), the front end's in A0 and B0,
-the top's clock balance (port skew 33.6 ps), the SRAM clock's lead (60.2 ps at FF), the
-SRAM inputs' transitions (every SRAM input driven from under its pin), the hand-off
-views (`make handoff`) with the pin and budget files in `doc/handoff` and the
-integration notes (`doc/integration.rst`), and the B0 ECO's scripts and configurations
-(`eco/`).
+with a whole sign-off run at fixed thread counts, the A0 sign-off of every level, flat
+timing across the hierarchy, the front end's B0, the top's clock balance (port skew
+23.7 ps), the SRAM clock's lead (70.4 ps at FF), the SRAM inputs' transitions (every
+SRAM input driven from under its pin), the hand-off views (`make handoff`) with the pin
+and budget files in `doc/handoff` and the integration notes (`doc/integration.rst`), and
+the B0 ECO's scripts and configurations (`eco/`).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-- the top on slice run 7. Run 10's setup miss (-94.7 ps) is `u_slice2/fill_ready` into
-  the fill router, whose ready reaches about 800 register enables in the same cycle;
-  the repairs after global routing had read it as met, since on the top the global
-  routes' estimate was 95 ps better than the extracted layout at the median of the
-  near-failing endpoints (`runs/route_dru_top_7.rst`). Run 12 reads the global routes
-  with the layer figures scaled by 1.3, orders the scan chains by their ends and mends
-  hold on the paths' own branches: -6.8 ps and +11.0 ps on the scaled estimate, but its
-  detailed route stalled at 457 markers in one box of the spine's west end, 86% full of
-  cells, and was stopped. With the transitions repaired on the platform's figures, as the
-  flow now does, a trial route of the same tree stalled at 71 markers in the same box
-  (`runs/route_dru_top_8.rst`); the box's cells need spreading.
-- the top's transitions (87 pins in run 10), its hold (-5.8 ps at FF), its IR at the
-  parent's feed points (2.14% and 2.46% in run 10; slice run 7 leaves room for two more
-  spine straps where the drop was worst), and flat timing (setup -99.1 ps at SS on
-  boundary paths, hold -8.0 ps at SS).
-- B0 of the slice: the ECO routes the whole level again, which cost 20 to 34 ps of setup
-  on run 7, and the flavour swaps after the route win it back only by speeding up the
-  `coef_valid` input paths, whose hold at FF then misses (-4.8 and -7.4 ps in two tries,
-  `runs/route_partitions_8.rst`). The slice's B0 limits data transitions on the clocks'
-  data paths, since the frozen tree has pins at up to 128.7 ps at SS; the timer holds the
-  tree to that limit too, so `scripts/b0_slew.tcl` reads data and clock pins apart. The
-  top's B0 waits for the slice's B0 views and a routed top. Release 1.0 is not made.
+- B0 of the slice. The `coef_valid` input paths into `u_schedule.incoming` have a narrow
+  window: A0 leaves about 25 ps of setup at SS, and B0's 5 ps more hold uncertainty at FF
+  must be bought with delay that costs about 2.5 times as much at SS. The ECO's hold
+  repairs now keep 25 ps of setup (the second try's -30.8 ps after the route became
+  -16.2 ps); the hold branch's buffers then cost more on the routed extraction than
+  estimated, and the flavour swaps that won setup back took hold to -3.10 ps at FF; one
+  data pin stays at 125.7 ps (`runs/route_partitions_9.rst`). The slice's B0 limits data
+  transitions on the clocks' data paths, since the frozen tree has pins at up to 131.4 ps
+  at SS; the timer holds the tree to that limit too, so `scripts/b0_slew.tcl` reads data
+  and clock pins apart.
+- B0 of the top, built on the partitions' B0 views: not yet measured on run 13.
+- Release 1.0.
 
 ## Layout of the repository
 
