@@ -66,12 +66,12 @@ the plan added S1 to S3. No requirement was eased.
      - Raising hold uncertainty to 10 ps with the tree frozen reopens 400 to 570 paths in a slice, against about 780 allowed additions.
      - medium
      - A0 repairs hold to 16 ps and transition to 120 ps; SRAM clock branch at least 55 ps early at FF; SRAM input flops not SLVT
-     - the B0 ECO on the front end: 502 cells added (1.42%), ``SIGNOFF PASS dru_frontend-b0``; on slice run 7: 1,202 added (2.96%), hold at FF still -4.8 and -7.4 ps in two tries, open (``runs/route_partitions_8.rst``); the SRAM branch's lead, 70.4 ps at FF on slice run 7 (``make sram-lead``, ``runs/route_partitions_7.rst``)
+     - the B0 ECO on the front end: 502 cells added (1.42%), ``SIGNOFF PASS dru_frontend-b0`` (``runs/route_partitions_9.rst``); on slice run 7: 1,213 added (2.98%) in the third try, hold at FF still -3.10 ps on the ``coef_valid`` paths, open (``runs/route_partitions_9.rst``); the SRAM branch's lead, 70.4 ps at FF on slice run 7 (``make sram-lead``, ``runs/route_partitions_7.rst``)
    * - R11
      - At 2.4 W/mm2 over the macro rows the top's 2% share needs feed points about 25 um apart; feeding all of M7 would hide the drop.
      - low
      - feed where the parent's M8 straps cross the top's M7, every 20 um
-     - sign-off ``ir`` at the top with those sources (``signoff/dru_top.sources.toml``): 3.94% on VDD and 3.62% on VSS on run 6's grid, 2.14% and 2.46% on run 10's, against 2%, open (``signoff/pending``, ``dru_top:ir``, ``runs/route_dru_top_6.rst``)
+     - sign-off ``ir`` at the top with those sources (``signoff/dru_top.sources.toml``): 3.94% on VDD and 3.62% on VSS on run 6's grid, 2.14% and 2.46% on run 10's, then 1.45% and 1.51% against 2% on run 13, met in ``SIGNOFF PASS dru_top`` (``runs/route_dru_top_9.rst``)
    * - R12
      - A head's four result beats span 7 cycles while heads are 6 apart, adding a cycle to the latency.
      - low

@@ -338,14 +338,14 @@ keeps every pin.
 
 B0's limit is on data transitions. The front end's and the top's B0 SDC files hold every
 pin to 120 ps; the slice's hold the clocks' data paths to it, since the slice's frozen
-tree has pins at up to 128.7 ps at SS, which meet A0's 160 ps (``eco/README.rst``).
+tree has pins at up to 131.4 ps (at FF, slice run 7), which meet A0's 160 ps (``eco/README.rst``).
 
 The front end's B0 is signed off: ``SIGNOFF PASS dru_frontend-b0``, setup +6.6 ps at SS
 and hold +3.8 ps at FF with the B0 uncertainty, 502 cells added (1.42%), largest move
-0.918 um (``runs/route_partitions_8.rst``). The slice's B0 is not: on slice run 7 the
-ECO's route of the whole level lost 20 to 34 ps of setup, and the flavour swaps that won
-it back left hold at FF at -4.8 and -7.4 ps in two tries. The top's B0 is not built on the
-current partitions.
+0.918 um (``runs/route_partitions_9.rst``). The slice's B0 is not: its third try on slice
+run 7 leaves hold at -3.2 ps at FF on three ``coef_valid`` paths into
+``u_schedule.incoming`` and one data pin at 125.7 ps. The top's B0, on the partitions' B0
+views, is not signed off either (``signoff/pending``).
 
 Scan
 ----
@@ -405,24 +405,25 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
    * - ``dru_frontend``
      - SIGNOFF PASS
      - commit 667513a (``runs/route_partitions_5.rst``)
+   * - ``dru_top``
+     - SIGNOFF PASS
+     - run 13 on the two partitions above, flow files of commit ee8b0b8
+       (``runs/route_dru_top_9.rst``): setup +8.1 ps at SS, hold +1.5 ps at FF, no pin
+       over 160 ps, port skew 23.7 ps, IR 1.45% and 1.51% at the parent's feed points
    * - ``dru_frontend-b0``
      - SIGNOFF PASS
-     - the front end's B0 with the B0 scripts of commit 7dd05d2
-       (``runs/route_partitions_8.rst``)
+     - the front end's B0 with the B0 scripts of commit e35ccbf
+       (``runs/route_partitions_9.rst``)
    * - ``dru_slice-b0``
-     - not signed off
-     - two tries on slice run 7, not signed off by the flow's own figures
-       (``runs/route_partitions_8.rst``); no sign-off run made
-   * - ``dru_top``
      - SIGNOFF FAIL
-     - run 10, on the partitions of commit 667513a (``runs/route_dru_top_6.rst``): setup
-       -94.7 ps at SS (``u_slice2/fill_ready`` into the fill router), hold -5.8 ps at FF
-       (``result_tready``), 87 pins over 160 ps, IR 2.14% and 2.46% against 2%, and the
-       slice's verdict under ``levels``. The top on slice run 7 (run 12) was not routed
-       (``runs/route_dru_top_8.rst``).
+     - third try on slice run 7 (``runs/route_partitions_9.rst``): hold -3.2 ps at FF on
+       three endpoints, one data pin at 125.7 ps; the check also counts four pins of the
+       frozen clock tree (at most 131.4 ps) against the data-path limit, which the
+       pending row marks as the tool's
    * - ``dru_top-b0``
-     - not built
-     - it needs the slice's B0 views and a routed top
+     - not signed off
+     - the ECO on top run 13 with the partitions' B0 views was not finished at this commit
 
-Our own flat timing of run 10 (``make flat-timing``) reads setup -99.1 ps at SS over 495
-endpoints, all on boundary paths, and hold -8.0 ps at SS and -3.2 ps at FF.
+Our own flat timing of run 13 (``make flat-timing``, budgets counted from the top's own
+reference pins) meets setup and hold in both modes at SS, TT and FF: func setup +3.2 ps
+at SS, hold +4.8 ps at FF.

@@ -53,13 +53,16 @@ from the B0 file's own folder, because ORFS reads constraints from ``$FLOW_HOME`
 
 The specification's B0 limit is on data transitions, and the clock tree is frozen from
 A0. The front end's and the top's B0 files set 120 ps on the whole design, which their
-trees meet. The slice's tree has four pins at up to 128.7 ps at SS (two SRAM clock pins'
-branches and three leaf buffers' inputs behind ``delaybuf_3_clk``), so its files set
+trees meet. The slice's tree has four pins at up to 129.6 ps at SS and 131.4 ps at FF (an SRAM clock
+pin and leaf buffers' inputs behind ``delaybuf_3_clk``), so its files set
 120 ps on the clocks' data paths (``set_max_transition 120 -data_path [all_clocks]``).
 The timer still holds a propagated tree's pins to that limit, even with a clock-path
 limit beside it (``runs/route_partitions_8.rst``), so our own check
 ``scripts/b0_slew.tcl`` (``make b0-slew-LEVEL``) reads every pin itself: data pins
 against 120 ps and the tree's pins against A0's 160 ps, at SS, TT and FF in both modes.
+The sign-off's electrical check reads them as the timer does: on the slice's third B0 it
+counted the four tree pins against 120 ps beside one data pin of ours at 125.7 ps
+(``runs/route_partitions_9.rst``, pending row ``dru_slice-b0:electrical``).
 
 The ECO
 -------

@@ -92,3 +92,14 @@ sign-off run of it was made.
                                0.648 um (_40196_), SLVT 5.3%: PASS
    b0-slew                     one data pin over 120 ps (_42231_/B at 125.7 ps); clock pins at
                                most 131.4 ps (clkbuf_leaf_3_clk/A) against 160 ps: FAIL
+
+Sign-off of the slice's third B0 (``make signoff-b0-dru_slice``, four jobs)
+---------------------------------------------------------------------------
+
+Made to read how the sign-off counts the frozen tree's pins. ``slack`` failed on hold at
+FF, -3.2 ps over 3 of 15,059 endpoints (``coef_valid`` into ``u_schedule.incoming[84]``),
+in both modes. ``electrical`` failed on 5 pins at SS and 4 at TT and FF: the clock pins
+``clkbuf_leaf_3_clk/A`` (129.6 ps at SS, 131.4 ps at FF), ``clkbuf_leaf_5_clk/A`` and
+``u_banks.g_macro[4].u_sram.u_macro/clk`` (129.0 ps at SS), held to the SDC's 120 ps on
+the clocks' data paths, and at SS our own data pin ``_42231_/B``. Both are pending rows
+(``dru_slice-b0:slack``, ``dru_slice-b0:electrical``); the second names the tool's part.

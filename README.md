@@ -94,7 +94,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
   estimated, and the flavour swaps that won setup back took hold to -3.10 ps at FF; one
   data pin stays at 125.7 ps (`runs/route_partitions_9.rst`). The slice's B0 limits data
   transitions on the clocks' data paths, since the frozen tree has pins at up to 131.4 ps
-  at SS; the timer holds the tree to that limit too, so `scripts/b0_slew.tcl` reads data
+  (at FF); the timer holds the tree to that limit too, so `scripts/b0_slew.tcl` reads data
   and clock pins apart.
 - B0 of the top, built on the partitions' B0 views: not yet measured on run 13.
 - Release 1.0.
