@@ -422,7 +422,8 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
        pending row marks as the tool's
    * - ``dru_top-b0``
      - not signed off
-     - the ECO on top run 13 with the partitions' B0 views was not finished at this commit
+     - the ECO on top run 13 added 767 cells (about 5.2%, against 3%) and its route
+       was stopped at 2 markers (``runs/route_dru_top_9.rst``); no sign-off run
 
 Our own flat timing of run 13 (``make flat-timing``, budgets counted from the top's own
 reference pins) meets setup and hold in both modes at SS, TT and FF: func setup +3.2 ps

@@ -127,3 +127,30 @@ above (setup +8.1 ps at SS, hold +1.5 ps at FF, IR 1.45% and 1.51%, 14,752 place
 cells, 1,989.3 um2 of cells, 438.5 mW of which 430.5 mW is the SRAM model's estimate).
 ``levels`` read ``build/signoff/dru_slice/report.json`` (slice run 7) and
 ``build/signoff/dru_frontend/report.json`` as PASS.
+
+B0 of run 13 (``make b0-eco-dru_top``, eight threads, B0 scripts of commit e35ccbf, stopped)
+--------------------------------------------------------------------------------------------
+
+The ECO read run 13's finish with the partitions' B0 views (the front end's signed-off B0
+and the slice's third try):
+
+::
+
+   before (ECO's session, B0 SDC)    setup -2.75 ps at SS, hold +2.06 ps at FF,
+                                     408 pins over 120 ps
+   repairs                           759 buffers in 601 nets for transitions, 6 hold buffers,
+                                     no hold-branch buffer; 767 cells added, 95 resized
+   after the repairs (estimate)      setup +6.64 ps, hold +5.13 ps, 9 pins over 120 ps
+   route of the whole level          markers after each pass:
+                                     10600 2786 2777 887 541 496 401 356 255 234 129 62 62
+                                     23 23 23 19 19 7 6 6 12 2 2 2 2 2 2 2 2
+
+The route held 2 markers from its 23rd to its 30th pass, at 4 to 8 minutes a pass on one
+thread, and was stopped after 2 h; it has no extraction, check or sign-off. Its size
+misses B0's budget besides: 767 cells added is about 5.2% of the top's 14,752 placed
+cells against 3%. Most of it is the transition repair: run 13's design repair after
+global routing reads the platform's figures (``flow/dru_top/grt_post.tcl``) and left 408
+pins between 120 and 160 ps on the routed top, each of which B0's 120 ps limit then
+buffers. The plan's answer (review row R10) is an A0 that already meets 120 ps; the top's
+A0 repair aims at 120 ps (``SLEW_MARGIN`` 25) but on the estimate, which the routed top
+exceeds.

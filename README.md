@@ -44,7 +44,7 @@ timing and power rest on the macro's typical-only model and are estimates.
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,680, front end 31,087, top 9,491 | over plan |
 | SLVT share | at most 32% per level | front end 10.9%, slice run 7 5.1%, top run 13 17.4% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, worst transition 110.8 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7, third try: setup +5.05 ps, hold -3.10 ps at FF, one data pin at 125.7 ps, 2.98% added, largest move 0.648 um (flow's own extraction); top: not measured on run 13 yet (run 6: 1.34% added, setup -267.8 ps, move 7.99 um) | front end met; slice and top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, worst transition 110.8 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7, third try: setup +5.05 ps, hold -3.10 ps at FF, one data pin at 125.7 ps, 2.98% added, largest move 0.648 um (flow's own extraction); top on run 13: 767 cells added (about 5.2%, over 3%), mostly buffers for the 408 pins that A0 leaves between 120 and 160 ps; its route held 2 markers for eight passes and was stopped, not measured further | front end met; slice and top open |
 
 ## Status
 
@@ -96,7 +96,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   transitions on the clocks' data paths, since the frozen tree has pins at up to 131.4 ps
   (at FF); the timer holds the tree to that limit too, so `scripts/b0_slew.tcl` reads data
   and clock pins apart.
-- B0 of the top, built on the partitions' B0 views: not yet measured on run 13.
+- B0 of the top, built on the partitions' B0 views: on run 13 the ECO added 767 cells (about
+  5.2% against 3%), 759 of them buffers for the 408 pins that the routed A0 leaves between
+  120 and 160 ps, and its route of the whole level held 2 markers from pass 23 to 30 and was
+  stopped (`runs/route_dru_top_9.rst`). The top's A0 repair aims at 120 ps on the global
+  routes' estimate, which the routed top exceeds.
 - Release 1.0.
 
 ## Layout of the repository
