@@ -154,3 +154,8 @@ pins between 120 and 160 ps on the routed top, each of which B0's 120 ps limit t
 buffers. The plan's answer (review row R10) is an A0 that already meets 120 ps; the top's
 A0 repair aims at 120 ps (``SLEW_MARGIN`` 25) but on the estimate, which the routed top
 exceeds.
+
+The three A0 levels were then signed off again at commit 1665995, one whole run after
+another, on the databases that ``make`` holds there (none rebuilt): ``SIGNOFF PASS
+dru_slice: 28 passed`` (six jobs), ``SIGNOFF PASS dru_frontend: 27 passed`` (five jobs)
+and ``SIGNOFF PASS dru_top: 29 passed`` (twelve jobs), with the same figures as before.

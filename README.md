@@ -19,8 +19,9 @@ threads and signed off with a whole `signoff run` (`runs/route_partitions_7.rst`
 front end was built by `make` at commit 667513a at four threads (`runs/route_partitions_5.rst`)
 and its B0 with the B0 scripts of commit e35ccbf (`runs/route_partitions_9.rst`). The top
 is its run 13, built by `make` at eight threads on those two partitions with the flow files
-of commit ee8b0b8 and signed off with a whole `signoff run`, recorded at commit e8941ac
-(`runs/route_dru_top_9.rst`). Every sign-off run is recorded in `runs/signoff.csv`. Flat
+of commit ee8b0b8 (`runs/route_dru_top_9.rst`). The three levels were then signed off
+again, each with a whole `signoff run` (`make signoff-LEVEL`), on the databases that
+`make` holds at commit 1665995: `SIGNOFF PASS` for each. Every sign-off run is recorded in `runs/signoff.csv`. Flat
 timing, scan shift, the SRAM lead, B0 sizes, moves and transitions and SLVT share come
 from our own scripts. The bench figures are from the sign-off runs' bench check. SRAM
 timing and power rest on the macro's typical-only model and are estimates.
@@ -53,9 +54,11 @@ flow files of commit 7083fa2, `runs/route_partitions_7.rst`), `SIGNOFF PASS dru_
 (commit 667513a, `runs/route_partitions_5.rst`) and `SIGNOFF PASS dru_top` (run 13 on
 those two partitions, flow files of commit ee8b0b8, `runs/route_dru_top_9.rst`), with our
 own flat timing, scan shift, SLVT, floorplan and chain checks passing on the same
-databases. In B0: `SIGNOFF PASS dru_frontend-b0` (B0 scripts of commit e35ccbf,
-`runs/route_partitions_9.rst`). The three A0 levels were built by `make` at the commits
-named, each on the stamps of the one before, not yet from one clean `make signoff`.
+databases. The three verdicts come from whole runs made one after another at commit
+1665995 on the databases that `make` holds there (its stamps are content digests, so
+`make` rebuilds none of them at that commit); they do not come from one clean `make
+signoff` from an empty build folder, which also builds and signs off B0. In B0: `SIGNOFF
+PASS dru_frontend-b0` (B0 scripts of commit e35ccbf, `runs/route_partitions_9.rst`).
 
 Not signed off:
 
