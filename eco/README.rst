@@ -52,10 +52,12 @@ from the B0 file's own folder, because ORFS reads constraints from ``$FLOW_HOME`
 ``signoff`` reads them from the project's root.
 
 The specification's B0 limit is on data transitions, and the clock tree is frozen from
-A0. The front end's and the top's B0 files set 120 ps on the whole design, which their
-trees meet. The slice's tree has four pins at up to 129.6 ps at SS and 131.4 ps at FF (an SRAM clock
-pin and leaf buffers' inputs behind ``delaybuf_3_clk``), so its files set
-120 ps on the clocks' data paths (``set_max_transition 120 -data_path [all_clocks]``).
+A0. The front end's B0 files set 120 ps on the whole design, which its tree meets. The
+slice's tree has four pins at up to 129.6 ps at SS and 131.4 ps at FF (an SRAM clock
+pin and leaf buffers' inputs behind ``delaybuf_3_clk``), and the top's ring-clock tree
+nine at up to 140.8 ps (the leaf buffers' inputs behind ``clknet_1_0_0_ring_clk_regs``,
+top run 13), so their files set 120 ps on the clocks' data paths
+(``set_max_transition 120 -data_path [all_clocks]``).
 The timer still holds a propagated tree's pins to that limit, even with a clock-path
 limit beside it (``runs/route_partitions_8.rst``), so our own check
 ``scripts/b0_slew.tcl`` (``make b0-slew-LEVEL``) reads every pin itself: data pins
@@ -73,7 +75,13 @@ and dummy loads are held by dont_touch, and the SRAM nets that ``grt_pre.tcl`` h
 freed for the repairs and held again before the database is written. The repairs run in
 this order:
 
-#. ``repair_design`` to 20% under 120 ps (``ECO_SLEW_MARGIN``), with ``scan_en`` free,
+#. On the slice and the top (``ECO_UPSIZE``), the drivers of the pins over 20% under
+   120 ps (``ECO_SLEW_MARGIN``) one size up, round after round, each in the free sites
+   beside it on its own row, at most 12 sites from A0's place (``upsize.tcl``). B0
+   bounds the cells it adds, not those it resizes: buffering alone added 1,089 cells on
+   the slice of run 7 and 759 on the top of run 13, 2.98% and about 5.2% of their
+   instances against 3%; with the sizing first the top's trial added 284.
+#. ``repair_design`` to the same 20% under 120 ps, with ``scan_en`` free,
    since its net switches in neither mode but counts in both.
 #. Output-port buffers, and the drivers of SRAM inputs, sized up in their own Vt until
    the pin meets the same limit. The port's wire keeps its SPEF, which ``repair_design``
@@ -87,7 +95,10 @@ this order:
    with ``scan_en`` at 0; then ``flow/hold_branch.tcl`` to the same margin, which delays
    a failing path on its own branch where the endpoint's setup leaves the repair no room
    (without its own routing and legalization, which the steps below do); then the hold
-   repair with ``scan_en`` at 1.
+   repair with ``scan_en`` at 1. The slice leaves the hold branch out
+   (``ECO_HOLD_BRANCH = 0``) and takes those endpoints in the second round below: on its
+   third try one branch buffer after the port buffer of ``coef_valid`` read 79.5 ps at SS
+   on the routed extraction against about 30 ps counted here.
 
 The shift SDC differs from the functional one only in its periods and in the value of
 ``scan_en``, and a hold check does not depend on the period, so shift's hold is repaired
@@ -122,7 +133,37 @@ flavour, and hold swaps where setup keeps 5 ps. The swaps keep every wire and ce
 the result. On the slice the whole reroute had taken setup to -20.1 ps at SS, and the
 swaps to +5.4 ps (``runs/route_partitions_8.rst``).
 
-Note that the repairs see the parasitics from before the reroute only. On the front end
+The second round
+----------------
+
+On the slice and the top (``ECO_FIX``), ``b0_fix.tcl`` then runs on the first round's
+routed, extracted and swapped result (kept as ``6_0_round1``), for what needs a cell:
+
+#. the drivers of data pins over 3% under 120 ps (``ECO_FIX_SLEW_MARGIN``) one size up
+   in ``upsize.tcl``'s way, within one site (``ECO_FIX_UPSIZE_SITES``), so that a cell
+   that the first round moved keeps the 1 um bound;
+#. every endpoint under 2 ps of hold (``ECO_FIX_HOLD_MARGIN``) at FF, in ``func`` and
+   then in ``shift``: a ``BUFx2`` in front of one load pin of its worst hold path, from
+   the endpoint back, placed in the free sites nearest to that pin's cell (within three
+   rows and 4 um), in the first flavour from SLVT to RVT that lifts the endpoint to the
+   margin. It is kept only if the setup through that pin keeps 5 ps at SS
+   (``ECO_FIX_SETUP_MARGIN``); an endpoint gets two at most. A buffer on a load pin
+   delays only the paths through that pin, so the long paths into the same register
+   through its other inputs keep their setup. Every net keeps its routed extraction
+   but the buffer's two, which are estimated from placement.
+
+The changed nets alone are then routed again (global routing of those nets, every other
+net held without guides, the clock nets' non-default rule lifted for the route as in
+``ECO_REROUTE = part``, and ``flow/eco_rounds.tcl``'s marker rounds), and ORFS's report
+and GDS steps run on the result. The added buffers join ``b0_added.txt`` with the steps
+``hold_func`` and ``hold_shift``. Tried on the slice's A0 finish with B0's figures
+(scratch, 1 ps margin), 9 of the 11 endpoints under 1 ps took one buffer each and the
+other two rose over the margin on the way. On the seven ``u_schedule.incoming``
+registers the buffer went on a load pin ahead of the register's own input, with setup
+through it at +7.4 to +16.9 ps at SS; on their D pins it would have left setup at -22.4
+to -5.7 ps.
+
+Note that the first round's repairs see the parasitics from before the reroute only. On the front end
 one repaired hold endpoint lost 2.7 ps between the repair and the extraction after the
 route, more than the 2 ps margin then in use, and the enable net of one clock gate, whose
 cells the ECO did not change, went from under 120 ps to 155 ps. After the route only the

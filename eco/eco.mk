@@ -17,7 +17,7 @@ B0_ARGS = FLOW_VARIANT=$(B0_VARIANT) $(if $(filter dru_top,$(1)),$(B0_TOP_ARGS))
 
 # The ECO reads A0's finish, which it never rebuilds: a missing one stops the digest.
 B0_BASE = $(addprefix $(call FLOW_RESULTS,$(1))/6_final.,odb spef)
-B0_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/eco/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl \
+B0_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/eco/eco.tcl $(FLOW_ROOT)/eco/upsize.tcl $(FLOW_ROOT)/eco/b0_fix.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl \
   $(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py \
   $(foreach mode,func shift,$(FLOW_ROOT)/eco/$(1).$(mode).sdc $(FLOW_ROOT)/constraints/$(1).$(mode).sdc) \
   $(call B0_BASE,$(1)) $(if $(filter dru_top,$(1)),$(B0_PARTITION_VIEWS) \
@@ -26,7 +26,9 @@ B0_CHECK_IN = $(FLOW_ROOT)/scripts/b0_check.tcl
 
 # ECO settings passed on (eco/eco.tcl), each from NAME_LEVEL if that is set, else NAME;
 # ECO_HALO_UM narrows the neighbours that are rerouted.
-B0_SETTING_NAMES = ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_HALO_UM ECO_DROUTE_END_ITER ECO_REROUTE
+B0_SETTING_NAMES = ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_HALO_UM ECO_DROUTE_END_ITER ECO_REROUTE \
+  ECO_UPSIZE ECO_UPSIZE_SITES ECO_ALL_END_ITER ECO_HOLD_BRANCH ECO_FIX ECO_FIX_HOLD_MARGIN ECO_FIX_SETUP_MARGIN \
+  ECO_FIX_SLEW_MARGIN ECO_FIX_UPSIZE_SITES
 B0_SETTINGS = $(foreach name,$(B0_SETTING_NAMES),$(if $($(name)_$(1)),$(name)=$($(name)_$(1)),$(if $($(name)),$(name)=$($(name)))))
 # On the slice a 1 um halo took in 15,346 neighbours' nets, a third of the slice's, whose
 # incremental global route had not ended after 70 minutes (runs/eco_route_1.rst).
@@ -38,6 +40,21 @@ ECO_HALO_UM_dru_slice = 0.3
 # leaves goes to the hold branch (flow/hold_branch.tcl), which counts its buffers' delay
 # at SS against the setup through each pin.
 ECO_HOLD_SETUP_MARGIN_dru_slice = 25
+# The slice and the top size drivers up before repair_design buffers (eco/upsize.tcl):
+# buffering alone added 1,089 cells on the slice of run 7 and 759 on the top of run 13
+# for transitions, 2.98% and about 5.2% of their instances against B0's 3%. The front end's
+# B0 (502 added, 1.42%) is signed off without it.
+ECO_UPSIZE_dru_slice = 1
+ECO_UPSIZE_dru_top = 1
+# The slice's hold misses that the first round leaves go to the second round on the
+# routed extraction (eco/b0_fix.tcl) instead of the hold branch, whose buffers the route
+# made up to 50 ps slower than counted. The second round runs on the slice and the top.
+ECO_HOLD_BRANCH_dru_slice = 0
+ECO_FIX_dru_slice = 1
+ECO_FIX_dru_top = 1
+# The top's whole reroute ends at pass 24, and the marker rounds of flow/eco_rounds.tcl
+# take what is left: on run 13 it held 2 markers from pass 23 to pass 30.
+ECO_ALL_END_ITER_dru_top = 24
 # A route of the changed nets and their neighbours kept 14 markers on the front end of
 # commit 667513a (runs/route_partitions_5.rst); the whole level is routed again from its
 # guides instead (flow/eco_rounds.tcl), which leaves ECO_HALO_UM unused.
@@ -70,6 +87,11 @@ $(FLOW_STAMPS)/$(1)/b0.done: $(FLOW_STAMPS)/$(1)/b0.sha
 	  $(call ORFS,$(1)) $(call B0_ARGS,$(1)) CORNERS="slow fast" RUN_LOG_NAME_STEM=b0_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
 	$(call ORFS,$(1)) $(call B0_ARGS,$(1)) do-6_report do-gds
 	cp $(call B0_RESULTS,$(1))/6_1_fill.sdc $(call B0_RESULTS,$(1))/6_final.sdc
+	$(if $(ECO_FIX_$(1)),for x in odb spef sdc; do cp $(call B0_RESULTS,$(1))/6_final.$$$$x $(call B0_RESULTS,$(1))/6_0_round1.$$$$x; done
+	ECO_SDC=$(FLOW_ROOT)/eco/$(1).func.sdc $(call B0_SETTINGS,$(1)) \
+	  $(call ORFS,$(1)) $(call B0_ARGS,$(1)) CORNERS="slow fast" RUN_LOG_NAME_STEM=b0_fix run RUN_SCRIPT=$(FLOW_ROOT)/eco/b0_fix.tcl
+	$(call ORFS,$(1)) $(call B0_ARGS,$(1)) do-6_report do-gds
+	cp $(call B0_RESULTS,$(1))/6_1_fill.sdc $(call B0_RESULTS,$(1))/6_final.sdc)
 	touch $$@
 
 # the largest move of an A0 cell, and the rest of the ECO's size

@@ -135,6 +135,20 @@ unset_case_analysis $scan_en
 # the repairs get it as the design's limit; the clock tree's cells are held, and this
 # session's figures from here on count its pins against it too.
 set data_limit [env_or ECO_SLEW_LIMIT 120]
+# With ECO_UPSIZE = 1 the drivers of the pins over the reduced limit are first sized up
+# where their row has room (eco/upsize.tcl), so that repair_design buffers only the rest.
+if { [env_or ECO_UPSIZE 0] } {
+  source [file join [file dirname $::env(FLOW_DIR)] eco upsize.tcl]
+  ::b0_upsize_drivers [expr {$data_limit * (1.0 - $slew_margin / 100.0)}] [env_or ECO_UPSIZE_SITES 12]
+  note_step upsize
+  # A swap marks the cell's supply nets stale too, and the next repair then stops with
+  # EST-0104, as after removing fillers: the estimator is set up again, and the SPEF read
+  # again over it (the grown cells' wires are A0's still).
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base_dir/6_final.spef
+  }
+}
 set_max_transition $data_limit [current_design]
 repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
 note_step design
@@ -216,21 +230,28 @@ note_step hold_func
 # session has its routing open already, and the legalization and the reroute below take
 # in its buffers as they do the repairs'. Its parasitics are this session's, the SPEF with
 # an estimate for the changed nets.
-set saved_setup_margin [env_or SETUP_SLACK_MARGIN ""]
-set ::env(FLOW_HOLD_BRANCH_PS) $hold_margin
-set ::env(SETUP_SLACK_MARGIN) $setup_margin
-set ::balance_route_args {}
-foreach command { global_route detailed_placement estimate_parasitics } {
-  rename $command b0_held_$command
-  proc $command { args } {}
+#
+# With ECO_HOLD_BRANCH = 0 this step is left out, and the second round (eco/b0_fix.tcl)
+# takes those endpoints on the routed extraction instead: on the slice's third try a
+# branch buffer after the port buffer of coef_valid read 79.5 ps at SS there against
+# about 30 ps counted here (runs/route_partitions_9.rst).
+if { [env_or ECO_HOLD_BRANCH 1] } {
+  set saved_setup_margin [env_or SETUP_SLACK_MARGIN ""]
+  set ::env(FLOW_HOLD_BRANCH_PS) $hold_margin
+  set ::env(SETUP_SLACK_MARGIN) $setup_margin
+  set ::balance_route_args {}
+  foreach command { global_route detailed_placement estimate_parasitics } {
+    rename $command b0_held_$command
+    proc $command { args } {}
+  }
+  source $::env(FLOW_DIR)/hold_branch.tcl
+  foreach command { global_route detailed_placement estimate_parasitics } {
+    rename $command {}
+    rename b0_held_$command $command
+  }
+  set ::env(SETUP_SLACK_MARGIN) $saved_setup_margin
+  note_step hold_func
 }
-source $::env(FLOW_DIR)/hold_branch.tcl
-foreach command { global_route detailed_placement estimate_parasitics } {
-  rename $command {}
-  rename b0_held_$command $command
-}
-set ::env(SETUP_SLACK_MARGIN) $saved_setup_margin
-note_step hold_func
 
 # The shift SDC differs from the functional one only in its periods and in scan_en, and
 # a hold check does not depend on the period, so shift's hold is repaired here with the

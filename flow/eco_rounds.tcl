@@ -96,6 +96,12 @@ proc ::eco_route_all { drc_report tag } {
   if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne "" } {
     set end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
+  # ECO_ALL_END_ITER ends the whole route earlier, for the marker rounds below: the top's
+  # B0 on run 13 held 2 markers from pass 23 to pass 30, at 4 to 8 minutes a pass
+  # (runs/route_dru_top_9.rst).
+  if { [info exists ::env(ECO_ALL_END_ITER)] && $::env(ECO_ALL_END_ITER) ne "" } {
+    set end_iter $::env(ECO_ALL_END_ITER)
+  }
   set route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1]
   detailed_route {*}$route_args
   set antenna_iters 5
@@ -109,4 +115,11 @@ proc ::eco_route_all { drc_report tag } {
     incr round
   }
   puts "$tag: the whole route ended with [drt::detailed_route_num_drvs] violations after $round antenna rounds"
+  # Markers left: the signal nets on them are routed again with every other net held.
+  if { [drt::detailed_route_num_drvs] > 0 } {
+    set kept_guides [dict create]
+    set rerouted [dict create]
+    ::eco_marker_rounds $drc_report 20 kept_guides rerouted $tag
+    puts "$tag: [drt::detailed_route_num_drvs] violations after the marker rounds"
+  }
 }
