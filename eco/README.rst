@@ -140,17 +140,21 @@ On the slice and the top (``ECO_FIX``), ``b0_fix.tcl`` then runs on the first ro
 routed, extracted and swapped result (kept as ``6_0_round1``), for what needs a cell:
 
 #. the drivers of data pins over 3% under 120 ps (``ECO_FIX_SLEW_MARGIN``) one size up
-   in ``upsize.tcl``'s way, within one site (``ECO_FIX_UPSIZE_SITES``), so that a cell
-   that the first round moved keeps the 1 um bound;
+   in ``upsize.tcl``'s way, at most 12 sites from A0's place and 0.95 um from it in all,
+   with A0's locations read from A0's database; then ``repair_design`` at the same limit
+   for what no size meets, its resizes legalized within 12 sites and a row and undone
+   where they find no room, its buffers legalized as far as needed, every other cell
+   locked;
 #. every endpoint under 2 ps of hold (``ECO_FIX_HOLD_MARGIN``) at FF, in ``func`` and
    then in ``shift``: a ``BUFx2`` in front of one load pin of its worst hold path, from
-   the endpoint back, placed in the free sites nearest to that pin's cell (within three
-   rows and 4 um), in the first flavour from SLVT to RVT that lifts the endpoint to the
+   the endpoint back, placed in the free sites nearest to that pin's cell (within five
+   rows and 6 um), in the first flavour from SLVT to RVT that lifts the endpoint to the
    margin. It is kept only if the setup through that pin keeps 5 ps at SS
    (``ECO_FIX_SETUP_MARGIN``); an endpoint gets two at most. A buffer on a load pin
    delays only the paths through that pin, so the long paths into the same register
    through its other inputs keep their setup. Every net keeps its routed extraction
-   but the buffer's two, which are estimated from placement.
+   but the buffer's two, which are estimated from placement. Since that moves the other
+   endpoints of a shared net to the estimate too, the hold pass runs twice.
 
 The changed nets alone are then routed again (global routing of those nets, every other
 net held without guides, the clock nets' non-default rule lifted for the route as in
@@ -182,8 +186,10 @@ Making it
    * - target
      - does
    * - ``b0-eco-LEVEL``
-     - the ECO on ``base/6_final``, then ORFS's report and GDS steps, into ``b0/``; for
-       a partition also its B0 views (LEF and one Liberty file a corner)
+     - the ECO on ``base/6_final``, then ORFS's report and GDS steps, into ``b0/``; the
+       second round where ``ECO_FIX`` is set, as a stage of its own that reruns alone
+       when only its inputs change; for a partition also its B0 views (LEF and one
+       Liberty file a corner)
    * - ``b0-check-LEVEL``
      - ``scripts/b0_check.tcl``: cells added and resized, hold-buffer area, largest move
        of an A0 cell, SLVT share

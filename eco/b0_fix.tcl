@@ -1,18 +1,20 @@
 # Second B0 round on the routed, extracted result of the first (eco/eco.tcl and the flavour
-# swaps), for the misses that need a cell: hold endpoints under ECO_FIX_HOLD_MARGIN at FF,
-# and data pins over B0's limit. It runs as the variant b0 from its copy of the first
-# round (6_0_round1) and writes 6_1_fill for ORFS's report and GDS steps (eco/eco.mk).
+# swaps), for the misses that need a cell: data pins over B0's limit and hold endpoints
+# under ECO_FIX_HOLD_MARGIN at FF. It runs as the variant b0 from the first round's result
+# (6_0_round1) and writes 6_1_fill for ORFS's report and GDS steps (eco/eco.mk).
 #
 # The first round times the cells it adds on a placement estimate and then routes the
 # whole level again; on the slice of run 7 a hold buffer that it counted at about 30 ps
 # read 79.5 ps on the routed extraction, and the hold misses that are left sit on
 # registers whose setup at SS leaves little room (runs/route_partitions_9.rst). Here
-# every net keeps its routed extraction but the few that change, and each hold buffer
-# goes on its endpoint's own pin, in the free sites nearest to the register, so that its
-# wires stay short and its estimate close. A buffer is kept only where the endpoint's
-# setup at SS keeps ECO_FIX_SETUP_MARGIN; the cells are tried from the fastest flavour up,
-# and one endpoint gets at most two. The changed nets alone are routed again, every other
-# net held (flow/eco_rounds.tcl's marker rounds for what the passes leave).
+# every net keeps its routed extraction but the few that change. Transitions: drivers
+# sized up within B0's move bound from A0's place (eco/upsize.tcl), then repair_design for
+# the rest. Hold: a buffer in front of one load pin of the endpoint's worst hold path,
+# from the endpoint back, in the free sites nearest to that pin's cell, kept only where
+# the setup through that pin at SS keeps ECO_FIX_SETUP_MARGIN; the cells are tried from
+# the fastest flavour up, and one endpoint gets at most two. The changed nets alone are
+# routed again, every other net held (flow/eco_rounds.tcl's marker rounds for what the
+# passes leave).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname $::env(FLOW_DIR)] eco upsize.tcl]
@@ -32,6 +34,16 @@ set setup_margin [env_or ECO_FIX_SETUP_MARGIN 5]
 set data_limit [env_or ECO_SLEW_LIMIT 120]
 set slew_margin [env_or ECO_FIX_SLEW_MARGIN 3]
 set stem $::env(RESULTS_DIR)/6_0_round1
+
+# A0's cell locations, for B0's 1 um bound on the cells that this round resizes, from a
+# database of their own
+set a0_places [dict create]
+set a0_db [odb::dbDatabase_create]
+odb::read_db $a0_db [env_or ECO_A0_ODB [file dirname $::env(RESULTS_DIR)]/base/6_final.odb]
+foreach inst [[[$a0_db getChip] getBlock] getInsts] {
+  dict set a0_places [$inst getName] [$inst getLocation]
+}
+odb::dbDatabase_destroy $a0_db
 
 read_db $stem.odb
 set ::clock_tree_built 1
@@ -103,6 +115,7 @@ foreach net [$block getNets] {
   }
 }
 ::b0_row_bins
+set added_steps {}
 
 # The free sites nearest to (x, y) for a cell of the given width, within reach rows and
 # reach_um on either side, as {x y orient} in database units, or "".
@@ -176,7 +189,6 @@ proc ::fix_hold_ends { margin } {
 }
 
 set fix_count 0
-set added_steps {}
 # The load pins of an endpoint's worst hold path, from the endpoint back: each one's branch
 # can take a delay that the other loads of its net do not see.
 proc ::fix_hold_loads { end_pin } {
@@ -198,7 +210,7 @@ proc ::fix_hold_loads { end_pin } {
 }
 
 # One buffer of the given cell in front of a load pin, in the free sites nearest to the
-# load's cell; "" where there are none within 4 um.
+# load's cell; "" where there are none within five rows and 6 um.
 proc ::fix_insert { load_name cell } {
   global fix_count
   set block [ord::get_db_block]
@@ -206,7 +218,7 @@ proc ::fix_insert { load_name cell } {
   set iterm [sta::sta_to_db_pin $pin]
   set box [[$iterm getInst] getBBox]
   set master [[ord::get_db] findMaster $cell]
-  set slot [::fix_free_slot [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$master getWidth] 3 4.0]
+  set slot [::fix_free_slot [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$master getWidth] 5 6.0]
   if { $slot eq "" } {
     return ""
   }
@@ -276,7 +288,7 @@ proc ::fix_hold_end { end_name step } {
       foreach cell $cells {
         set buffer [::fix_insert $load_name $cell]
         if { $buffer eq "" } {
-          puts "b0 fix: no free sites within 4 um of $load_name"
+          puts "b0 fix: no free sites near $load_name"
           break
         }
         set new_hold [get_property [get_pins $end_name] slack_min]
@@ -311,11 +323,9 @@ proc ::fix_hold_end { end_name step } {
 # their row has room (eco/upsize.tcl)
 set scan_en [get_ports scan_en]
 unset_case_analysis $scan_en
-# A cell that the first round moved may move by one site more here, which keeps B0's
-# 1 um bound (the first round's legalization moves a resized cell 0.92 um at most).
-set upsized [::b0_upsize_drivers [expr {$data_limit * (1.0 - $slew_margin / 100.0)}] [env_or ECO_FIX_UPSIZE_SITES 1]]
-set_max_transition $data_limit [current_design]
-set_case_analysis 0 $scan_en
+# A cell keeps its whole move from A0 within 0.95 um (eco/upsize.tcl).
+set slew_target [expr {$data_limit * (1.0 - $slew_margin / 100.0)}]
+set upsized [::b0_upsize_drivers $slew_target [env_or ECO_FIX_UPSIZE_SITES 12] $a0_places 0.95]
 if { $upsized } {
   # the swaps leave the supply nets stale for the estimator (EST-0104, eco/eco.tcl)
   estimate_parasitics -placement
@@ -323,15 +333,201 @@ if { $upsized } {
     read_spef -corner $corner $stem.spef
   }
 }
+# What no size meets is buffered by repair_design, at the limit that the sizing had. Its
+# resized cells are legalized within 12 sites and a row, its buffers as far as needed,
+# with every other cell locked (as in eco/eco.tcl); a resize that finds no room is undone.
+set_max_transition $data_limit [current_design]
+set before_masters {}
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
+set design_buffers {}
+set design_resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before_masters $name] } {
+    lappend design_buffers $inst
+  } elseif { [dict get $before_masters $name] ne [[$inst getMaster] getName] } {
+    lappend design_resized $inst
+  }
+}
+proc ::fix_legalize { movable sites rows } {
+  set block [ord::get_db_block]
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  set places {}
+  foreach inst $movable {
+    $inst setPlacementStatus PLACED
+    dict set places $inst [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set failed [catch { dpl::detailed_placement_cmd $sites $rows "" 0 } message]
+  dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  if { $failed } {
+    # a failed attempt leaves cells moved (eco/eco.tcl)
+    dict for {inst place} $places {
+      lassign $place x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+  }
+  foreach inst $movable {
+    $inst setPlacementStatus PLACED
+  }
+  return [expr {!$failed}]
+}
+if { [llength $design_resized] && ![::fix_legalize $design_resized 12 1] } {
+  foreach inst $design_resized {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $before_masters [$inst getName]]]
+  }
+  puts "b0 fix: the [llength $design_resized] resizes of repair_design found no room and were undone"
+  if { ![::fix_legalize $design_resized 12 1] } {
+    error "b0 fix: the cells that repair_design resized could not be put back"
+  }
+}
+set site [dpl::get_row_site]
+if { [llength $design_buffers] && ![::fix_legalize $design_buffers \
+       [expr {[ord::microns_to_dbu 2000] / [$site getWidth]}] [expr {[ord::microns_to_dbu 400] / [$site getHeight]}]] } {
+  error "b0 fix: the buffers of repair_design could not be legalized"
+}
+foreach inst $design_buffers {
+  dict set added_steps [$inst getName] design_fix
+}
+if { [llength $design_buffers] || [llength $design_resized] } {
+  # the estimator set up again over the SPEF, and the changed nets estimated again
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $stem.spef
+  }
+  set nets {}
+  foreach inst [concat $design_buffers $design_resized] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  ::b0_row_bins
+}
+puts "b0 fix: [llength $design_buffers] buffers and [llength $design_resized] resized cells for transitions"
+
+# A net that is still over the limit after both, with a driver that no size helps, is
+# split: the loads farther from the driver than the median get a BUFx12f of their own,
+# placed in the free sites nearest to their centre, kept where the net's and the new
+# net's pins then meet the limit and the setup through the moved loads keeps the margin.
+# On the slice's fourth B0, net7975 (BUFx24, fanout 27, 49.5 um) stayed at 123.5 ps.
+proc ::fix_sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc ::fix_centre { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc ::fix_split_net { net } {
+  global setup_margin slew_target added_steps fix_count
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" || [llength $loads] < 4 } {
+    return 0
+  }
+  lassign [::fix_centre $driver] dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [::fix_centre $iterm] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set sx 0
+  set sy 0
+  set pins {}
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend pins [::fix_sta_pin $iterm]
+  }
+  set cx [expr {$sx / [llength $far]}]
+  set cy [expr {$sy / [llength $far]}]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set slot [::fix_free_slot $cx $cy [$master getWidth] 5 6.0]
+  if { $slot eq "" } {
+    return 0
+  }
+  lassign $slot x y orient
+  set setup_before [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+  incr fix_count
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+    -buffer_name b0fix_$fix_count -net_name b0fix_${fix_count}_net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out_net [[$buffer findITerm Y] getNet]
+  foreach n [list $net $out_net] {
+    est::estimate_parasitic_net [get_nets [$n getName]]
+  }
+  set setup_after [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
+  # still over: the driver or the new buffer among the drivers of pins over the limit
+  set over [::b0_slew_drivers]
+  set still [expr {[dict exists $over [[$driver getInst] getName]] || [dict exists $over [$buffer getName]]}]
+  puts [format "b0 fix: %s splits %s (%d of %d loads): %s, setup through the moved loads %.2f to %.2f ps" \
+    [$buffer getName] [$net getName] [llength $far] [llength $loads] [expr {$still ? "still over" : "met"}] \
+    $setup_before $setup_after]
+  if { $still || $setup_after < min($setup_margin, $setup_before) } {
+    ::fix_undo $buffer
+    return 0
+  }
+  ::b0_bin_add [$buffer getBBox] $buffer
+  dict set added_steps [$buffer getName] design_fix
+  return 1
+}
+set_max_transition $slew_target [current_design]
+set split_nets {}
+foreach name [dict keys [::b0_slew_drivers]] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend split_nets [$iterm getNet]
+    }
+  }
+}
+set split 0
+foreach net [lsort -unique $split_nets] {
+  incr split [::fix_split_net $net]
+}
+set_max_transition $data_limit [current_design]
+puts "b0 fix: [llength [lsort -unique $split_nets]] nets still over [format %.1f $slew_target] ps, $split split"
+set_case_analysis 0 $scan_en
 
 # hold, functional then shift (scan_en is the only difference that hold sees, eco/eco.tcl)
-foreach {mode value} { func 0 shift 1 } {
-  unset_case_analysis $scan_en
-  set_case_analysis $value $scan_en
-  set ends [::fix_hold_ends $hold_margin]
-  puts "b0 fix: [llength $ends] endpoints under $hold_margin ps of hold in $mode"
-  foreach pin_name $ends {
-    ::fix_hold_end $pin_name hold_$mode
+# Each buffer moves the others' endpoints on a shared net to the estimate, so a second
+# pass takes what the first left.
+foreach pass { 1 2 } {
+  foreach {mode value} { func 0 shift 1 } {
+    unset_case_analysis $scan_en
+    set_case_analysis $value $scan_en
+    set ends [::fix_hold_ends $hold_margin]
+    puts "b0 fix: pass $pass, [llength $ends] endpoints under $hold_margin ps of hold in $mode"
+    foreach pin_name $ends {
+      ::fix_hold_end $pin_name hold_$mode
+    }
   }
 }
 unset_case_analysis $scan_en
@@ -362,16 +558,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "b0 fix: $added cells added, $resized resized, [dict size $changed_nets] nets to route"
+puts "b0 fix: $added cells added, $resized resized, nets of [dict size $changed_nets] to route"
 check_placement
 
 # the route of the changed nets, every other net held
 global_route -end_incremental
 set kept_guides {}
 set rerouted {}
+# A net that has lost its wire is routed too: the incremental global route of a net
+# whose pins a tried buffer changed and gave back left it without one (seen on the slice).
 foreach net [$block getNets] {
   set name [string map {\\ {}} [$net getName]]
-  if { [dict exists $changed_nets [$net getName]] } {
+  if { [dict exists $changed_nets [$net getName]] || (![$net isSpecial] && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1) } {
     set wire [$net getWire]
     if { $wire != "NULL" } {
       odb::dbWire_destroy $wire
@@ -397,9 +596,79 @@ foreach net [$block getNets] {
   }
 }
 set drc_report $::env(REPORTS_DIR)/b0_fix_drc.rpt
+# The signal nets of the cells within halo_um of each marker in the report lose their
+# wires and get their guides back, and the router runs again.
+proc ::fix_marker_round { report halo_um } {
+  global kept_guides rerouted
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $halo_um]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $halo}] [expr {[ord::microns_to_dbu $y0] - $halo}] \
+                        [expr {[ord::microns_to_dbu $x1] + $halo}] [expr {[ord::microns_to_dbu $y1] + $halo}]]
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach b $boxes {
+      lassign $b x0 y0 x1 y1
+      if { [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1 } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni { POWER GROUND CLOCK } } {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {raw net} $nets {
+    set name [string map {\\ {}} $raw]
+    if { [dict exists $kept_guides $name] } {
+      foreach guide [dict get $kept_guides $name] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
+      dict unset kept_guides $name
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted $name 1
+  }
+  # the nets routed before keep their wires and lose their guides
+  foreach net [$block getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if { ![dict exists $nets [$net getName]] && [llength [$net getGuides]] } {
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+      }
+      dict set kept_guides $name $guides
+      $net clearGuides
+    }
+  }
+  puts "b0 fix: [drt::detailed_route_num_drvs] violations left; the [dict size $nets] signal nets within $halo_um um of them are routed again"
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+}
+
+puts "b0 fix: routing [dict size $rerouted] nets"
 if { [dict size $rerouted] } {
   detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
-  ::eco_marker_rounds $drc_report 20 kept_guides rerouted "b0 fix"
+  # A marker that stays gets the signal nets of the cells around it routed again too, in
+  # a wider box each round: on the slice a short on M2 between two nets stayed through 20
+  # passes and two rounds of flow/eco_rounds.tcl, which reroute the marker's own nets.
+  foreach halo_um { 1.0 2.0 4.0 } {
+    if { [drt::detailed_route_num_drvs] == 0 } {
+      break
+    }
+    ::fix_marker_round $drc_report $halo_um
+  }
 }
 foreach pair $ndr_nets {
   lassign $pair net rule
@@ -410,7 +679,8 @@ if { [dict size $rerouted] && $drvs > 0 } {
   write_db $::env(OBJECTS_DIR)/b0_fix_failed.odb
   error "b0 fix: the route ended with $drvs violations ($drc_report)"
 }
-if { ![design_is_routed] } {
+if { ![design_is_routed -verbose] } {
+  write_db $::env(OBJECTS_DIR)/b0_fix_failed.odb
   error "b0 fix: nets left unrouted"
 }
 

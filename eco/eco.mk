@@ -17,19 +17,25 @@ B0_ARGS = FLOW_VARIANT=$(B0_VARIANT) $(if $(filter dru_top,$(1)),$(B0_TOP_ARGS))
 
 # The ECO reads A0's finish, which it never rebuilds: a missing one stops the digest.
 B0_BASE = $(addprefix $(call FLOW_RESULTS,$(1))/6_final.,odb spef)
-B0_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/eco/eco.tcl $(FLOW_ROOT)/eco/upsize.tcl $(FLOW_ROOT)/eco/b0_fix.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl \
+B0_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/eco/eco.tcl $(FLOW_ROOT)/eco/upsize.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl \
   $(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py \
   $(foreach mode,func shift,$(FLOW_ROOT)/eco/$(1).$(mode).sdc $(FLOW_ROOT)/constraints/$(1).$(mode).sdc) \
   $(call B0_BASE,$(1)) $(if $(filter dru_top,$(1)),$(B0_PARTITION_VIEWS) \
   $(foreach p,$(FLOW_PARTITIONS),$(call B0_RESULTS,$(p))/6_final.gds))
+# the second round's inputs besides the first round's result (eco/b0_fix.tcl)
+B0_FIX_IN = $(FLOW_COMMON) $(FLOW_ROOT)/eco/b0_fix.tcl $(FLOW_ROOT)/eco/upsize.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl \
+  $(foreach mode,func shift,$(FLOW_ROOT)/eco/$(1).$(mode).sdc $(FLOW_ROOT)/constraints/$(1).$(mode).sdc) \
+  $(call FLOW_RESULTS,$(1))/6_final.odb
 B0_CHECK_IN = $(FLOW_ROOT)/scripts/b0_check.tcl
 
 # ECO settings passed on (eco/eco.tcl), each from NAME_LEVEL if that is set, else NAME;
 # ECO_HALO_UM narrows the neighbours that are rerouted.
 B0_SETTING_NAMES = ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_HALO_UM ECO_DROUTE_END_ITER ECO_REROUTE \
-  ECO_UPSIZE ECO_UPSIZE_SITES ECO_ALL_END_ITER ECO_HOLD_BRANCH ECO_FIX ECO_FIX_HOLD_MARGIN ECO_FIX_SETUP_MARGIN \
-  ECO_FIX_SLEW_MARGIN ECO_FIX_UPSIZE_SITES
+  ECO_UPSIZE ECO_UPSIZE_SITES ECO_ALL_END_ITER ECO_HOLD_BRANCH
 B0_SETTINGS = $(foreach name,$(B0_SETTING_NAMES),$(if $($(name)_$(1)),$(name)=$($(name)_$(1)),$(if $($(name)),$(name)=$($(name)))))
+# the second round's settings (eco/b0_fix.tcl), passed the same way
+B0_FIX_SETTING_NAMES = ECO_SLEW_LIMIT ECO_FIX_HOLD_MARGIN ECO_FIX_SETUP_MARGIN ECO_FIX_SLEW_MARGIN ECO_FIX_UPSIZE_SITES
+B0_FIX_SETTINGS = $(foreach name,$(B0_FIX_SETTING_NAMES),$(if $($(name)_$(1)),$(name)=$($(name)_$(1)),$(if $($(name)),$(name)=$($(name)))))
 # On the slice a 1 um halo took in 15,346 neighbours' nets, a third of the slice's, whose
 # incremental global route had not ended after 70 minutes (runs/eco_route_1.rst).
 ECO_HALO_UM_dru_slice = 0.3
@@ -87,15 +93,26 @@ $(FLOW_STAMPS)/$(1)/b0.done: $(FLOW_STAMPS)/$(1)/b0.sha
 	  $(call ORFS,$(1)) $(call B0_ARGS,$(1)) CORNERS="slow fast" RUN_LOG_NAME_STEM=b0_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
 	$(call ORFS,$(1)) $(call B0_ARGS,$(1)) do-6_report do-gds
 	cp $(call B0_RESULTS,$(1))/6_1_fill.sdc $(call B0_RESULTS,$(1))/6_final.sdc
-	$(if $(ECO_FIX_$(1)),for x in odb spef sdc; do cp $(call B0_RESULTS,$(1))/6_final.$$$$x $(call B0_RESULTS,$(1))/6_0_round1.$$$$x; done
-	ECO_SDC=$(FLOW_ROOT)/eco/$(1).func.sdc $(call B0_SETTINGS,$(1)) \
+	for x in odb spef sdc; do cp $(call B0_RESULTS,$(1))/6_final.$$$$x $(call B0_RESULTS,$(1))/6_0_round1.$$$$x; done
+	cp $(call B0_RESULTS,$(1))/b0_added.txt $(call B0_RESULTS,$(1))/b0_added_round1.txt
+	touch $$@
+
+# The second round (ECO_FIX, eco/b0_fix.tcl) starts from the first round's result as that
+# stage left it (6_0_round1), so that it reruns alone when only its own inputs change.
+# Without ECO_FIX the first round's result is the level's B0.
+$(FLOW_STAMPS)/$(1)/b0_fix.sha: flow-digests $(FLOW_STAMPS)/$(1)/b0.done
+	$$(call flow_digest,$(call B0_FIX_IN,$(1)),b0_fix $(if $(ECO_FIX_$(1)),on $(call B0_FIX_SETTINGS,$(1)),off))
+
+$(FLOW_STAMPS)/$(1)/b0_fix.done: $(FLOW_STAMPS)/$(1)/b0.done $(FLOW_STAMPS)/$(1)/b0_fix.sha
+	$(if $(ECO_FIX_$(1)),cp $(call B0_RESULTS,$(1))/b0_added_round1.txt $(call B0_RESULTS,$(1))/b0_added.txt
+	ECO_SDC=$(FLOW_ROOT)/eco/$(1).func.sdc $(call B0_FIX_SETTINGS,$(1)) \
 	  $(call ORFS,$(1)) $(call B0_ARGS,$(1)) CORNERS="slow fast" RUN_LOG_NAME_STEM=b0_fix run RUN_SCRIPT=$(FLOW_ROOT)/eco/b0_fix.tcl
 	$(call ORFS,$(1)) $(call B0_ARGS,$(1)) do-6_report do-gds
 	cp $(call B0_RESULTS,$(1))/6_1_fill.sdc $(call B0_RESULTS,$(1))/6_final.sdc)
 	touch $$@
 
 # the largest move of an A0 cell, and the rest of the ECO's size
-$(FLOW_STAMPS)/$(1)/b0_check.done: $(FLOW_STAMPS)/$(1)/b0.done $(B0_CHECK_IN)
+$(FLOW_STAMPS)/$(1)/b0_check.done: $(FLOW_STAMPS)/$(1)/b0_fix.done $(B0_CHECK_IN)
 	B0_LEVEL=$(1) B0_BASE_ODB=$(call FLOW_RESULTS,$(1))/6_final.odb B0_ECO_ODB=$(call B0_RESULTS,$(1))/6_final.odb \
 	  B0_ADDED=$(call B0_RESULTS,$(1))/b0_added.txt B0_OUT=$(call B0_RESULTS,$(1))/b0_check.txt \
 	  $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/b0_check.tcl
@@ -104,7 +121,7 @@ $(FLOW_STAMPS)/$(1)/b0_check.done: $(FLOW_STAMPS)/$(1)/b0.done $(B0_CHECK_IN)
 # B0's transitions by our own reading (scripts/b0_slew.tcl): data pins at most
 # B0_SLEW_LIMIT, the frozen clock tree's pins at most A0's 160 ps, in each mode at SS, TT
 # and FF, since the timer holds the clock tree to the SDC's data-path limit too
-$(FLOW_STAMPS)/$(1)/b0_slew.done: $(FLOW_STAMPS)/$(1)/b0.done $(FLOW_ROOT)/scripts/b0_slew.tcl
+$(FLOW_STAMPS)/$(1)/b0_slew.done: $(FLOW_STAMPS)/$(1)/b0_fix.done $(FLOW_ROOT)/scripts/b0_slew.tcl
 	$(foreach mode,func shift,CHECK_ODB=$(call B0_RESULTS,$(1))/6_final.odb CHECK_SPEF=$(call B0_RESULTS,$(1))/6_final.spef \
 	  CHECK_SDC=$(FLOW_ROOT)/eco/$(1).$(mode).sdc CHECK_DATA_PS=$(B0_SLEW_LIMIT) \
 	  $(call ORFS,$(1)) $(call B0_ARGS,$(1)) CORNERS="slow typ fast" RUN_LOG_NAME_STEM=b0_slew_$(mode) \
@@ -113,7 +130,7 @@ $(FLOW_STAMPS)/$(1)/b0_slew.done: $(FLOW_STAMPS)/$(1)/b0.done $(FLOW_ROOT)/scrip
 
 .PHONY: b0-eco-$(1) b0-check-$(1) b0-slew-$(1) signoff-b0-$(1)
 b0-slew-$(1): $(FLOW_STAMPS)/$(1)/b0_slew.done
-b0-eco-$(1): $(FLOW_STAMPS)/$(1)/b0.done $(if $(filter $(1),$(FLOW_PARTITIONS)),$(FLOW_STAMPS)/$(1)/b0_views.done)
+b0-eco-$(1): $(FLOW_STAMPS)/$(1)/b0_fix.done $(if $(filter $(1),$(FLOW_PARTITIONS)),$(FLOW_STAMPS)/$(1)/b0_views.done)
 b0-check-$(1): $(FLOW_STAMPS)/$(1)/b0_check.done
 
 # SIGNOFF_B0_ARGS passes more options, such as --out, to the run.
@@ -125,7 +142,7 @@ $(foreach level,$(B0_LEVELS),$(eval $(call B0_LEVEL_RULES,$(level))))
 # B0 views of a partition for the top, one corner a session as A0's (flow/abstract.tcl),
 # from the functional B0 constraints without their driver
 define B0_VIEW_RULES
-$(FLOW_STAMPS)/$(1)/b0_views.done: $(FLOW_STAMPS)/$(1)/b0.done $(FLOW_ROOT)/flow/abstract.tcl
+$(FLOW_STAMPS)/$(1)/b0_views.done: $(FLOW_STAMPS)/$(1)/b0_fix.done $(FLOW_ROOT)/flow/abstract.tcl
 	mkdir -p $(FLOW_BUILD)/abstract_b0
 	{ echo "# generated by eco/eco.mk: constraints/$(1).func.sdc without its driver, with eco/$(1).func.sdc's B0 figures"; \
 	  grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$(1).func.sdc; \
@@ -140,7 +157,7 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call B0_VIEW_RULES,$(level))))
 # B0 timing of the ECO's database against A0's, every mode at SS and FF (scripts/b0_measure.tcl)
 B0_MEASURE_OUT = $(FLOW_BUILD)/measure_b0
 .PHONY: $(addprefix b0-measure-,$(B0_LEVELS))
-$(addprefix b0-measure-,$(B0_LEVELS)): b0-measure-%: $(FLOW_STAMPS)/%/b0.done
+$(addprefix b0-measure-,$(B0_LEVELS)): b0-measure-%: $(FLOW_STAMPS)/%/b0_fix.done
 	B0_LEVEL=$* B0_RESULTS=$(FLOW_BUILD)/results/asap7 B0_ECO_ODB=$(call B0_RESULTS,$*)/6_final.odb \
 	  B0_VIEWS=$(FLOW_BUILD)/results/asap7/%s/$(B0_VARIANT) B0_OUT=$(B0_MEASURE_OUT)/$* \
 	  B0_SDC_FUNC=$(FLOW_ROOT)/eco/$*.func.sdc B0_SDC_SHIFT=$(FLOW_ROOT)/eco/$*.shift.sdc \

@@ -134,9 +134,9 @@ proc ::b0_bin_remove { box object } {
   }
 }
 
-# A location on the cell's row for a width of new_width, within sites of x_a0, or "" if the
-# row has no room there. The cell itself is not counted.
-proc ::b0_room { inst new_width x_a0 sites } {
+# A location on the cell's row for a width of new_width, within reach (database units) of
+# x_a0, or "" if the row has no room there. The cell itself is not counted.
+proc ::b0_room { inst new_width x_a0 reach } {
   global b0_bins b0_row_spans b0_bin
   set box [$inst getBBox]
   set y [$box yMin]
@@ -144,7 +144,6 @@ proc ::b0_room { inst new_width x_a0 sites } {
     return ""
   }
   set site_width [[dpl::get_row_site] getWidth]
-  set reach [expr {$sites * $site_width}]
   set lo [expr {$x_a0 - $reach}]
   set hi [expr {$x_a0 + $reach + $new_width}]
   # the row span that holds the cell
@@ -246,11 +245,16 @@ proc ::b0_slew_drivers {} {
   return $drivers
 }
 
-proc ::b0_upsize_drivers { target sites } {
+# a0_places, where given, holds A0's location of each cell by name ({x y}, database
+# units): a cell that an earlier round moved then keeps its whole move from A0 within
+# bound_um, along its row, and at most sites from A0's x.
+proc ::b0_upsize_drivers { target sites { a0_places {} } { bound_um 0.95 } } {
   global b0_a0_x
   set ladder [::b0_size_ladder]
   ::b0_row_bins
   set b0_a0_x [dict create]
+  set site_width [[dpl::get_row_site] getWidth]
+  set bound [ord::microns_to_dbu $bound_um]
   set_max_transition $target [current_design]
   set steps 0
   set grown [dict create]
@@ -262,11 +266,17 @@ proc ::b0_upsize_drivers { target sites } {
       if { ![dict exists $ladder [$master getName]] } {
         continue
       }
-      if { ![dict exists $b0_a0_x $name] } {
+      set reach [expr {$sites * $site_width}]
+      if { [dict exists $a0_places $name] } {
+        lassign [dict get $a0_places $name] x_a0 y_a0
+        dict set b0_a0_x $name $x_a0
+        set row_move [expr {abs([lindex [$inst getLocation] 1] - $y_a0)}]
+        set reach [expr {min($reach, int(($bound - $row_move) / $site_width) * $site_width)}]
+      } elseif { ![dict exists $b0_a0_x $name] } {
         dict set b0_a0_x $name [lindex [$inst getLocation] 0]
       }
       set up [[ord::get_db] findMaster [dict get $ladder [$master getName]]]
-      set x [::b0_room $inst [$up getWidth] [dict get $b0_a0_x $name] $sites]
+      set x [::b0_room $inst [$up getWidth] [dict get $b0_a0_x $name] $reach]
       if { $x eq "" } {
         incr no_room
         continue

@@ -83,3 +83,4 @@ b0_dru_frontend_9,dru_frontend,B0 ECO + flavour swaps; SIGNOFF PASS dru_frontend
 b0_dru_slice_9,dru_slice,B0 ECO with hold repairs keeping 25 ps of setup + flavour swaps (flow's extraction; not signed off),5.05,n/a,-3.10,0,0,n/a,n/a,e35ccbf
 b0_dru_top_13,dru_top,B0 ECO on run 13 (partition B0 views): 767 cells added; whole reroute stopped at 2 markers after pass 30 (not extracted),n/a,n/a,n/a,0,2,n/a,n/a,e35ccbf
 b0_dru_slice_9s,dru_slice,signoff of the third B0 try: SIGNOFF FAIL dru_slice-b0 (hold -3.2 ps at FF; 4 clock pins and 1 data pin over 120 ps),n/a,n/a,-3.23,0,0,n/a,n/a,e35ccbf
+b0_dru_top_13t,dru_top,B0 trial on run 13 with drivers sized up first (scratch; four threads; slice A0 views): 284 cells added (1.93%); whole reroute clean in 17 passes; own extraction,1.38,n/a,2.63,0,0,n/a,n/a,96a5bd4
