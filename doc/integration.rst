@@ -336,16 +336,18 @@ B0 SDC files, and its views go to ``build/handoff/FOLDER/LEVEL``.
 ``make handoff-check HANDOFF_VARIANT=FOLDER`` compares its pins with ``doc/handoff``, which must pass, since B0
 keeps every pin.
 
-B0's limit is on data transitions. The front end's and the top's B0 SDC files hold every
-pin to 120 ps; the slice's hold the clocks' data paths to it, since the slice's frozen
-tree has pins at up to 131.4 ps (at FF, slice run 7), which meet A0's 160 ps (``eco/README.rst``).
+B0's limit is on data transitions. The front end's B0 SDC files hold every pin to 120 ps;
+the slice's and the top's hold the clocks' data paths to it, since their frozen trees have
+pins at up to 131.4 ps (slice run 7, at FF) and 140.8 ps (top run 13, the ring clock's
+leaf inputs, at SS), which meet A0's 160 ps (``eco/README.rst``).
 
 The front end's B0 is signed off: ``SIGNOFF PASS dru_frontend-b0``, setup +6.6 ps at SS
 and hold +3.8 ps at FF with the B0 uncertainty, 502 cells added (1.42%), largest move
-0.918 um (``runs/route_partitions_9.rst``). The slice's B0 is not: its third try on slice
+0.918 um (``runs/route_partitions_10.rst``). The slice's B0 is not: its third try on slice
 run 7 leaves hold at -3.2 ps at FF on three ``coef_valid`` paths into
-``u_schedule.incoming`` and one data pin at 125.7 ps. The top's B0, on the partitions' B0
-views, is not signed off either (``signoff/pending``).
+``u_schedule.incoming`` and one data pin at 125.7 ps, and its fourth try's second round
+did not finish its route (``runs/route_partitions_10.rst``). The top's B0, on the
+partitions' B0 views, is not signed off either (``signoff/pending``).
 
 Scan
 ----
@@ -412,18 +414,21 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
        over 160 ps, port skew 23.7 ps, IR 1.45% and 1.51% at the parent's feed points
    * - ``dru_frontend-b0``
      - SIGNOFF PASS
-     - the front end's B0 with the B0 scripts of commit e35ccbf
-       (``runs/route_partitions_9.rst``)
+     - the front end's B0 with the B0 scripts of commit 06cd06b
+       (``runs/route_partitions_10.rst``)
    * - ``dru_slice-b0``
      - SIGNOFF FAIL
      - third try on slice run 7 (``runs/route_partitions_9.rst``): hold -3.2 ps at FF on
        three endpoints, one data pin at 125.7 ps; the check also counts four pins of the
        frozen clock tree (at most 131.4 ps) against the data-path limit, which the
-       pending row marks as the tool's
+       pending row marks as the tool's; the fourth try (``runs/route_partitions_10.rst``)
+       did not finish its second round's route and has no sign-off run
    * - ``dru_top-b0``
      - not signed off
-     - the ECO on top run 13 added 767 cells (about 5.2%, against 3%) and its route
-       was stopped at 2 markers (``runs/route_dru_top_9.rst``); no sign-off run
+     - on top run 13 a trial with the drivers sized up first added 284 cells (1.93%) and
+       routed clean, with 11 data nets over 120 ps for the second round
+       (``runs/route_dru_top_10.rst``); not built on the partitions' final B0 views, no
+       sign-off run
 
 Our own flat timing of run 13 (``make flat-timing``, budgets counted from the top's own
 reference pins) meets setup and hold in both modes at SS, TT and FF: func setup +3.2 ps

@@ -71,3 +71,19 @@ Slice, fourth B0 on run 7 (``make b0-eco-dru_slice``, eight threads)
                             2 ps at FF in func, none in shift, 6 buffers, each on the B input
                             of the register's AO21 (setup through it +10.2 to +16.2 ps),
                             hold +2.07 ps at FF on the estimate; 22 nets routed again
+   its route                31 nets (the changed ones and those that the incremental global
+                            route left without a wire): 204 13 8 4 4 ... markers, 4 after 20
+                            passes; the rounds that routed again the 207, then 518 signal nets
+                            of the cells within 1 and 2 um of the markers kept 4, among them
+                            one M2 short between net9113 and net8029 at (134.6, 15.4) um, in a
+                            row of datapath scan flops and OA22 gates; not finished
+
+The same short stood in an earlier attempt of this second round (before the load
+splitting), whose route kept it through 20 passes and two rounds of
+``flow/eco_rounds.tcl``. Both attempts sized up one driver in that round, and the place
+of the short has not been matched to it or to a new buffer. The fourth try therefore has
+no layout of record and no sign-off; the slice's last sign-off is the third try's.
+The first round, the flavour swaps and the last attempt of the second round ran at eight
+threads with the scripts of commit 06cd06b; the earlier attempt of the second round ran
+with an uncommitted version of ``eco/b0_fix.tcl`` without the load splitting and the
+wider marker rounds.

@@ -84,3 +84,5 @@ b0_dru_slice_9,dru_slice,B0 ECO with hold repairs keeping 25 ps of setup + flavo
 b0_dru_top_13,dru_top,B0 ECO on run 13 (partition B0 views): 767 cells added; whole reroute stopped at 2 markers after pass 30 (not extracted),n/a,n/a,n/a,0,2,n/a,n/a,e35ccbf
 b0_dru_slice_9s,dru_slice,signoff of the third B0 try: SIGNOFF FAIL dru_slice-b0 (hold -3.2 ps at FF; 4 clock pins and 1 data pin over 120 ps),n/a,n/a,-3.23,0,0,n/a,n/a,e35ccbf
 b0_dru_top_13t,dru_top,B0 trial on run 13 with drivers sized up first (scratch; four threads; slice A0 views): 284 cells added (1.93%); whole reroute clean in 17 passes; own extraction,1.38,n/a,2.63,0,0,n/a,n/a,96a5bd4
+b0_dru_frontend_10,dru_frontend,B0 ECO + flavour swaps with the B0 scripts of 06cd06b; SIGNOFF PASS dru_frontend-b0,6.63,n/a,3.78,0,0,n/a,n/a,06cd06b
+b0_dru_slice_10,dru_slice,fourth B0 try: first round (sizing first; no hold branch) + flavour swaps; flow extraction; second round route kept 4 markers (not finished),5.05,n/a,-3.77,0,4,n/a,n/a,06cd06b

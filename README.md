@@ -17,7 +17,7 @@ synthesis showed to be nearest the planned cell counts.
 The slice is its run 7, built by `make` with the flow files of commit 7083fa2 at eight
 threads and signed off with a whole `signoff run` (`runs/route_partitions_7.rst`). The
 front end was built by `make` at commit 667513a at four threads (`runs/route_partitions_5.rst`)
-and its B0 with the B0 scripts of commit e35ccbf (`runs/route_partitions_9.rst`). The top
+and its B0 with the B0 scripts of commit 06cd06b (`runs/route_partitions_10.rst`). The top
 is its run 13, built by `make` at eight threads on those two partitions with the flow files
 of commit ee8b0b8 (`runs/route_dru_top_9.rst`). The three levels were then signed off
 again, each with a whole `signoff run` (`make signoff-LEVEL`), on the databases that
@@ -45,7 +45,7 @@ timing and power rest on the macro's typical-only model and are estimates.
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,680, front end 31,087, top 9,491 | over plan |
 | SLVT share | at most 32% per level | front end 10.9%, slice run 7 5.1%, top run 13 17.4% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, worst transition 110.8 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7, third try: setup +5.05 ps, hold -3.10 ps at FF, one data pin at 125.7 ps, 2.98% added, largest move 0.648 um (flow's own extraction); top on run 13: 767 cells added (about 5.2%, over 3%), mostly buffers for the 408 pins that A0 leaves between 120 and 160 ps; its route held 2 markers for eight passes and was stopped, not measured further | front end met; slice and top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (B0 scripts of commit 06cd06b; setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, worst transition 110.8 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7, fourth try: first round 537 cells added, routed clean, setup +5.05 ps, hold -3.77 ps at FF after the swaps (flow's own extraction); its second round took hold to +2.07 ps on the estimate but its route kept 4 markers (`runs/route_partitions_10.rst`); top on run 13, trial with the slice's A0 views: 284 cells added (1.93%), routed clean, setup +1.38 ps, hold +2.63 ps, 11 data nets over 120 ps (`runs/route_dru_top_10.rst`) | front end met; slice and top open |
 
 ## Status
 
@@ -58,7 +58,8 @@ databases. The three verdicts come from whole runs made one after another at com
 1665995 on the databases that `make` holds there (its stamps are content digests, so
 `make` rebuilds none of them at that commit); they do not come from one clean `make
 signoff` from an empty build folder, which also builds and signs off B0. In B0: `SIGNOFF
-PASS dru_frontend-b0` (B0 scripts of commit e35ccbf, `runs/route_partitions_9.rst`).
+PASS dru_frontend-b0` (B0 scripts of commit 06cd06b, `runs/route_partitions_10.rst`; the
+same figures as with those of commit e35ccbf).
 
 Not signed off:
 
@@ -90,20 +91,27 @@ the B0 ECO's scripts and configurations (`eco/`).
 Open, each listed in `signoff/pending` with its figure and cause:
 
 - B0 of the slice. The `coef_valid` input paths into `u_schedule.incoming` have a narrow
-  window: A0 leaves about 25 ps of setup at SS, and B0's 5 ps more hold uncertainty at FF
-  must be bought with delay that costs about 2.5 times as much at SS. The ECO's hold
-  repairs now keep 25 ps of setup (the second try's -30.8 ps after the route became
-  -16.2 ps); the hold branch's buffers then cost more on the routed extraction than
-  estimated, and the flavour swaps that won setup back took hold to -3.10 ps at FF; one
-  data pin stays at 125.7 ps (`runs/route_partitions_9.rst`). The slice's B0 limits data
-  transitions on the clocks' data paths, since the frozen tree has pins at up to 131.4 ps
-  (at FF); the timer holds the tree to that limit too, so `scripts/b0_slew.tcl` reads data
-  and clock pins apart.
-- B0 of the top, built on the partitions' B0 views: on run 13 the ECO added 767 cells (about
-  5.2% against 3%), 759 of them buffers for the 408 pins that the routed A0 leaves between
-  120 and 160 ps, and its route of the whole level held 2 markers from pass 23 to 30 and was
-  stopped (`runs/route_dru_top_9.rst`). The top's A0 repair aims at 120 ps on the global
-  routes' estimate, which the routed top exceeds.
+  window: each register's hold path at FF and its setup path at SS run through the same
+  port buffer into two inputs of one AO21 (`runs/route_partitions_10.rst`). The fourth
+  try sizes drivers up before buffering (537 cells added in the first round instead of
+  1,213), leaves the hold branch out and puts the hold delay in a second round on the
+  routed extraction, on the AO21's hold input alone: six buffers took hold from -3.77 ps
+  to +2.07 ps at FF on the estimate, with setup through each at +10.2 ps or more at SS,
+  and five split nets met the transition limit. That round's route of the changed nets
+  kept 4 markers (an M2 short among the datapath scan flops) and did not finish, so the
+  fourth try has no sign-off; the third try's sign-off (`SIGNOFF FAIL dru_slice-b0`:
+  hold -3.2 ps, one data pin at 125.7 ps) is the last (`signoff/pending`). The slice's
+  B0 limits data transitions on the clocks' data paths, since the frozen tree has pins
+  at up to 131.4 ps (at FF); the sign-off's electrical check holds the tree to that limit
+  too, so `scripts/b0_slew.tcl` reads data and clock pins apart.
+- B0 of the top, built on the partitions' B0 views. On run 13 the first ECO added 767
+  cells (about 5.2% against 3%), 759 of them buffers for the 408 pins that the routed A0
+  leaves between 120 and 160 ps (`runs/route_dru_top_9.rst`). With the drivers sized up
+  before buffering, a trial on run 13 (scratch, the slice's A0 views in place of its B0
+  ones) added 284 cells (1.93%, `b0-check` limits met), routed clean in 17 passes and
+  read setup +1.38 ps at SS and hold +2.63 ps at FF, with 11 data nets still over 120 ps
+  for the second round (`runs/route_dru_top_10.rst`). The top's B0 on the partitions'
+  final B0 views, its second round and its sign-off have not been run.
 - Release 1.0.
 
 ## Layout of the repository
