@@ -76,7 +76,8 @@ Slice, fourth B0 on run 7 (``make b0-eco-dru_slice``, eight threads)
                             passes; the rounds that routed again the 207, then 518 signal nets
                             of the cells within 1 and 2 um of the markers kept 4, among them
                             one M2 short between net9113 and net8029 at (134.6, 15.4) um, in a
-                            row of datapath scan flops and OA22 gates; not finished
+                            row of datapath scan flops and OA22 gates; the round over the
+                            1,456 nets within 4 um was stopped before it ended
 
 The same short stood in an earlier attempt of this second round (before the load
 splitting), whose route kept it through 20 passes and two rounds of
