@@ -325,7 +325,12 @@ set scan_en [get_ports scan_en]
 unset_case_analysis $scan_en
 # A cell keeps its whole move from A0 within 0.95 um (eco/upsize.tcl).
 set slew_target [expr {$data_limit * (1.0 - $slew_margin / 100.0)}]
-set upsized [::b0_upsize_drivers $slew_target [env_or ECO_FIX_UPSIZE_SITES 12] $a0_places 0.95]
+# ECO_FIX_UPSIZE_SITES = 0 leaves this round's sizing out (eco/eco.mk).
+set upsize_sites [env_or ECO_FIX_UPSIZE_SITES 12]
+set upsized 0
+if { $upsize_sites > 0 } {
+  set upsized [::b0_upsize_drivers $slew_target $upsize_sites $a0_places 0.95]
+}
 if { $upsized } {
   # the swaps leave the supply nets stale for the estimator (EST-0104, eco/eco.tcl)
   estimate_parasitics -placement
@@ -610,7 +615,17 @@ proc ::fix_marker_round { report halo_um } {
     lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $halo}] [expr {[ord::microns_to_dbu $y0] - $halo}] \
                         [expr {[ord::microns_to_dbu $x1] + $halo}] [expr {[ord::microns_to_dbu $y1] + $halo}]]
   }
+  # the marker's own signal nets (flow/eco_rounds.tcl), whose held wires may only pass
+  # through the box, and those of the cells around it
   set nets {}
+  foreach name [::eco_marker_nets $report] {
+    foreach net [$block getNets] {
+      if { [string map {\\ {}} [$net getName]] eq $name && ![$net isSpecial]
+           && [$net getSigType] ni { POWER GROUND CLOCK } } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach b $boxes {
@@ -658,6 +673,8 @@ proc ::fix_marker_round { report halo_um } {
 }
 
 puts "b0 fix: routing [dict size $rerouted] nets"
+# the placed round before its route, for a look at what the route leaves
+write_db $::env(OBJECTS_DIR)/b0_fix_placed.odb
 if { [dict size $rerouted] } {
   detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
   # A marker that stays gets the signal nets of the cells around it routed again too, in

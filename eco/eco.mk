@@ -58,6 +58,13 @@ ECO_UPSIZE_dru_top = 1
 ECO_HOLD_BRANCH_dru_slice = 0
 ECO_FIX_dru_slice = 1
 ECO_FIX_dru_top = 1
+# On the slice's fourth try the second round's one resize (wire14283, a BUFx16f that grew
+# to the left, about 0.4 um) left an M2 short between net9113 and net8029 at its A pin,
+# and three of the five split nets, those of pins within 3% of the limit, left M2 shorts
+# against held wires: the slice's second round sizes nothing and splits only nets within
+# 1% of the limit.
+ECO_FIX_UPSIZE_SITES_dru_slice = 0
+ECO_FIX_SLEW_MARGIN_dru_slice = 1
 # The top's whole reroute ends at pass 24, and the marker rounds of flow/eco_rounds.tcl
 # take what is left: on run 13 it held 2 markers from pass 23 to pass 30.
 ECO_ALL_END_ITER_dru_top = 24
