@@ -601,8 +601,9 @@ foreach net [$block getNets] {
   }
 }
 set drc_report $::env(REPORTS_DIR)/b0_fix_drc.rpt
-# The signal nets of the cells within halo_um of each marker in the report lose their
-# wires and get their guides back, and the router runs again.
+# The signal nets on each marker in the report, those of the cells within halo_um of it
+# and the held nets whose guides cross that box lose their wires and get their guides
+# back, and the router runs again.
 proc ::fix_marker_round { report halo_um } {
   global kept_guides rerouted
   set block [ord::get_db_block]
@@ -641,6 +642,32 @@ proc ::fix_marker_round { report halo_um } {
       }
     }
   }
+  # the held nets whose guides cross the box, whose wires may pass over it with no pin
+  # there: on the slice's fifth try a split buffer's output kept an M2 short against
+  # net14285 at its Y pin through a round that rerouted net14285 and the cells' nets
+  # within 1 um, with the other wires over that pin held
+  foreach net [$block getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if { [dict exists $nets [$net getName]] || ![dict exists $kept_guides $name] || [$net isSpecial]
+         || [$net getSigType] in { POWER GROUND CLOCK } } {
+      continue
+    }
+    foreach guide [dict get $kept_guides $name] {
+      set gbox [lindex $guide 2]
+      set hit 0
+      foreach b $boxes {
+        lassign $b x0 y0 x1 y1
+        if { [$gbox xMax] >= $x0 && [$gbox xMin] <= $x1 && [$gbox yMax] >= $y0 && [$gbox yMin] <= $y1 } {
+          set hit 1
+          break
+        }
+      }
+      if { $hit } {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
   dict for {raw net} $nets {
     set name [string map {\\ {}} $raw]
     if { [dict exists $kept_guides $name] } {
@@ -668,7 +695,7 @@ proc ::fix_marker_round { report halo_um } {
       $net clearGuides
     }
   }
-  puts "b0 fix: [drt::detailed_route_num_drvs] violations left; the [dict size $nets] signal nets within $halo_um um of them are routed again"
+  puts "b0 fix: [drt::detailed_route_num_drvs] violations left; the [dict size $nets] signal nets on them, around them within $halo_um um and over them are routed again"
   detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
 }
 
@@ -680,7 +707,7 @@ if { [dict size $rerouted] } {
   # A marker that stays gets the signal nets of the cells around it routed again too, in
   # a wider box each round: on the slice a short on M2 between two nets stayed through 20
   # passes and two rounds of flow/eco_rounds.tcl, which reroute the marker's own nets.
-  foreach halo_um { 1.0 2.0 4.0 } {
+  foreach halo_um { 0.0 1.0 2.0 } {
     if { [drt::detailed_route_num_drvs] == 0 } {
       break
     }
