@@ -471,12 +471,17 @@ proc ::fix_split_net { net } {
   }
   set cx [expr {$sx / [llength $far]}]
   set cy [expr {$sy / [llength $far]}]
+  # The buffer keeps a free site on either side: on the slice's fifth try one that abutted
+  # a BUFx6f's output on its left kept an M2 short at its own output pin, with net14285,
+  # through every marker round, the nets over it and around it rerouted.
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set slot [::fix_free_slot $cx $cy [$master getWidth] 5 6.0]
+  set site_width [[dpl::get_row_site] getWidth]
+  set slot [::fix_free_slot $cx $cy [expr {[$master getWidth] + 2 * $site_width}] 5 6.0]
   if { $slot eq "" } {
     return 0
   }
   lassign $slot x y orient
+  set x [expr {$x + $site_width}]
   set setup_before [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
   incr fix_count
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
