@@ -86,3 +86,5 @@ b0_dru_slice_9s,dru_slice,signoff of the third B0 try: SIGNOFF FAIL dru_slice-b0
 b0_dru_top_13t,dru_top,B0 trial on run 13 with drivers sized up first (scratch; four threads; slice A0 views): 284 cells added (1.93%); whole reroute clean in 17 passes; own extraction,1.38,n/a,2.63,0,0,n/a,n/a,96a5bd4
 b0_dru_frontend_10,dru_frontend,B0 ECO + flavour swaps with the B0 scripts of 06cd06b; SIGNOFF PASS dru_frontend-b0,6.63,n/a,3.78,0,0,n/a,n/a,06cd06b
 b0_dru_slice_10,dru_slice,fourth B0 try: first round (sizing first; no hold branch) + flavour swaps; flow extraction; second round route kept 4 markers (not finished),5.05,n/a,-3.77,0,4,n/a,n/a,06cd06b
+b0_dru_slice_11,dru_slice,fifth B0 try: first round of 06cd06b + second round (2 splits; 6 hold buffers; no sizing) routed clean; signoff setup/hold figures,0.96,0.0,3.97,0,0,6690.7,n/a,f88f7e3
+b0_dru_slice_11s,dru_slice,signoff of the fifth B0 try: SIGNOFF OPEN dru_slice-b0 (28 passed; electrical open on 4 frozen clock pins under a tool: row),0.96,n/a,3.97,0,0,6690.7,n/a,f88f7e3

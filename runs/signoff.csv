@@ -54,25 +54,25 @@ dru_slice,setup_slack_ns,0.00168
 dru_slice,synth_cells,34680
 dru_slice,timed_endpoints,30424
 dru_slice,wire_length_um,316676
-dru_slice-b0,b0_cells_added_pct,2.98276
+dru_slice-b0,b0_cells_added_pct,1.34015
 dru_slice-b0,bench_head_latency_max,156
 dru_slice-b0,bench_lanes,2
 dru_slice-b0,bench_peak_cycles_per_query,256
 dru_slice-b0,bench_sustained_cycles_per_query,256
 dru_slice-b0,bench_window_load_cycles,2299
-dru_slice-b0,cell_area_um2,6752.48
+dru_slice-b0,cell_area_um2,6690.75
 dru_slice-b0,core_area_um2,18336.6
 dru_slice-b0,die_area_um2,18998.1
 dru_slice-b0,excepted_endpoints,694
 dru_slice-b0,exceptions,12
-dru_slice-b0,hold_slack_ns,-0.003228
+dru_slice-b0,hold_slack_ns,0.00397
 dru_slice-b0,max_delays_ns,10.909
 dru_slice-b0,period_ns,0.909
-dru_slice-b0,power_mw,106.081
-dru_slice-b0,setup_slack_ns,0.005015
+dru_slice-b0,power_mw,106.007
+dru_slice-b0,setup_slack_ns,0.00096
 dru_slice-b0,synth_cells,34680
 dru_slice-b0,timed_endpoints,30424
-dru_slice-b0,wire_length_um,315303
+dru_slice-b0,wire_length_um,315542
 dru_top,bench_head_latency_max,156
 dru_top,bench_lanes,2
 dru_top,bench_peak_cycles_per_query,256
