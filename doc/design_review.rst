@@ -66,7 +66,7 @@ the plan added S1 to S3. No requirement was eased.
      - Raising hold uncertainty to 10 ps with the tree frozen reopens 400 to 570 paths in a slice, against about 780 allowed additions.
      - medium
      - A0 repairs hold to 16 ps and transition to 120 ps; SRAM clock branch at least 55 ps early at FF; SRAM input flops not SLVT
-     - the B0 ECO on the front end: 502 cells added (1.42%), ``SIGNOFF PASS dru_frontend-b0`` (``runs/route_partitions_9.rst``); on slice run 7: 1,213 added (2.98%) in the third try, hold at FF still -3.10 ps on the ``coef_valid`` paths (``runs/route_partitions_9.rst``); the fourth try added 537 in its first round with the drivers sized up first, and its second round's route did not finish, open (``runs/route_partitions_10.rst``); the SRAM branch's lead, 70.4 ps at FF on slice run 7 (``make sram-lead``, ``runs/route_partitions_7.rst``)
+     - the B0 ECO on the front end: 502 cells added (1.42%), ``SIGNOFF PASS dru_frontend-b0`` (``runs/route_partitions_9.rst``); on slice run 7: 1,213 added (2.98%) in the third try, hold at FF still -3.10 ps on the ``coef_valid`` paths (``runs/route_partitions_9.rst``); the fourth try added 537 in its first round with the drivers sized up first (``runs/route_partitions_10.rst``), and the fifth, 545 after its second round, with ``SIGNOFF OPEN dru_slice-b0``: hold +3.97 ps at FF, electrical open on frozen clock pins under a ``tool:`` row (``runs/route_partitions_11.rst``); the SRAM branch's lead, 70.4 ps at FF on slice run 7 (``make sram-lead``, ``runs/route_partitions_7.rst``)
    * - R11
      - At 2.4 W/mm2 over the macro rows the top's 2% share needs feed points about 25 um apart; feeding all of M7 would hide the drop.
      - low

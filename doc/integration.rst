@@ -343,11 +343,14 @@ leaf inputs, at SS), which meet A0's 160 ps (``eco/README.rst``).
 
 The front end's B0 is signed off: ``SIGNOFF PASS dru_frontend-b0``, setup +6.6 ps at SS
 and hold +3.8 ps at FF with the B0 uncertainty, 502 cells added (1.42%), largest move
-0.918 um (``runs/route_partitions_10.rst``). The slice's B0 is not: its third try on slice
-run 7 leaves hold at -3.2 ps at FF on three ``coef_valid`` paths into
-``u_schedule.incoming`` and one data pin at 125.7 ps, and its fourth try's second round
-did not finish its route (``runs/route_partitions_10.rst``). The top's B0, on the
-partitions' B0 views, is not signed off either (``signoff/pending``).
+0.918 um (``runs/route_partitions_10.rst``). The slice's B0 (fifth try on slice run 7,
+commit f88f7e3, ``runs/route_partitions_11.rst``) reads ``SIGNOFF OPEN dru_slice-b0``:
+setup +0.96 ps at SS and hold +3.97 ps at FF with the B0 uncertainty, 545 cells added
+(1.34%), largest move 0.810 um; its one open check is electrical, where the sign-off
+command holds four pins of the frozen clock tree (at most 129.0 ps, within A0's 160 ps)
+to the data-path limit (a ``tool:`` row in ``signoff/pending``; ``make b0-slew-dru_slice``
+reads data pins at most 118.4 ps). The top's B0, on the partitions' B0 views, is not
+signed off (``signoff/pending``).
 
 Scan
 ----
@@ -417,12 +420,11 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
      - the front end's B0 with the B0 scripts of commit 06cd06b
        (``runs/route_partitions_10.rst``)
    * - ``dru_slice-b0``
-     - SIGNOFF FAIL
-     - third try on slice run 7 (``runs/route_partitions_9.rst``): hold -3.2 ps at FF on
-       three endpoints, one data pin at 125.7 ps; the check also counts four pins of the
-       frozen clock tree (at most 131.4 ps) against the data-path limit, which the
-       pending row marks as the tool's; the fourth try (``runs/route_partitions_10.rst``)
-       did not finish its second round's route and has no sign-off run
+     - SIGNOFF OPEN
+     - fifth try on slice run 7, commit f88f7e3 (``runs/route_partitions_11.rst``): 28
+       checks pass; electrical open on four pins of the frozen clock tree (at most
+       129.0 ps) held to the data-path limit, a ``tool:`` row; data pins at most
+       118.4 ps by ``scripts/b0_slew.tcl``
    * - ``dru_top-b0``
      - not signed off
      - on top run 13 a trial with the drivers sized up first added 284 cells (1.93%) and

@@ -156,10 +156,20 @@ routed, extracted and swapped result (kept as ``6_0_round1``), for what needs a 
    but the buffer's two, which are estimated from placement. Since that moves the other
    endpoints of a shared net to the estimate too, the hold pass runs twice.
 
+The slice's second round sizes nothing (``ECO_FIX_UPSIZE_SITES = 0``) and works to 1%
+under the limit (``ECO_FIX_SLEW_MARGIN = 1``): on its fourth try the one driver that this
+round sized up grew to the left into an M2 short, and three of five split nets, split for
+pins within 3% of the limit, left shorts at their new buffers. A split buffer keeps a free
+site on either side, since one that abutted a ``BUFx6f``'s output kept an M2 short at its
+own output pin through every marker round (``runs/route_partitions_11.rst``).
+
 The changed nets alone are then routed again (global routing of those nets, every other
 net held without guides, the clock nets' non-default rule lifted for the route as in
-``ECO_REROUTE = part``, and ``flow/eco_rounds.tcl``'s marker rounds), and ORFS's report
-and GDS steps run on the result. The added buffers join ``b0_added.txt`` with the steps
+``ECO_REROUTE = part``). A marker that stays gets rounds of its own: the signal nets on
+it, those of the cells within 0, 1 and then 2 um of it, and the held nets whose guides
+cross that box lose their wires and get their guides back, and the router runs again.
+The placed round is saved as ``b0_fix_placed.odb`` before its route. ORFS's report and
+GDS steps then run on the result. The added buffers join ``b0_added.txt`` with the steps
 ``hold_func`` and ``hold_shift``. Tried on the slice's A0 finish with B0's figures
 (scratch, 1 ps margin), 9 of the 11 endpoints under 1 ps took one buffer each and the
 other two rose over the margin on the way. On the seven ``u_schedule.incoming``

@@ -161,6 +161,13 @@ $(FLOW_STAMPS)/$(1)/b0_views.done: $(FLOW_STAMPS)/$(1)/b0_fix.done $(FLOW_ROOT)/
 endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call B0_VIEW_RULES,$(level))))
 
+# The layout picture of each level's B0 (flow/image.tcl), committed in runs/img
+.PHONY: $(addprefix b0-image-,$(B0_LEVELS))
+$(addprefix b0-image-,$(B0_LEVELS)): b0-image-%: $(FLOW_STAMPS)/%/b0_fix.done
+	mkdir -p $(FLOW_ROOT)/runs/img
+	IMAGE_ODB=$(call B0_RESULTS,$*)/6_final.odb IMAGE_PNG=$(FLOW_ROOT)/runs/img/$*_b0.png \
+	  xvfb-run -a $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/image.tcl
+
 # B0 timing of the ECO's database against A0's, every mode at SS and FF (scripts/b0_measure.tcl)
 B0_MEASURE_OUT = $(FLOW_BUILD)/measure_b0
 .PHONY: $(addprefix b0-measure-,$(B0_LEVELS))
