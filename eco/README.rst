@@ -145,6 +145,10 @@ routed, extracted and swapped result (kept as ``6_0_round1``), for what needs a 
    for what no size meets, its resizes legalized within 12 sites and a row and undone
    where they find no room, its buffers legalized as far as needed, every other cell
    locked;
+#. a net still over that limit after both is split: the half of its loads farther from
+   the driver get a ``BUFx12f`` of their own in the free sites nearest to their centre
+   (within five rows and 6 um), kept where both nets then meet the limit and the setup
+   through the moved loads keeps the margin;
 #. every endpoint under 2 ps of hold (``ECO_FIX_HOLD_MARGIN``) at FF, in ``func`` and
    then in ``shift``: a ``BUFx2`` in front of one load pin of its worst hold path, from
    the endpoint back, placed in the free sites nearest to that pin's cell (within five
