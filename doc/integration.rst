@@ -427,10 +427,9 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
        118.4 ps by ``scripts/b0_slew.tcl``
    * - ``dru_top-b0``
      - not signed off
-     - on top run 13 a trial with the drivers sized up first added 284 cells (1.93%) and
-       routed clean, with 11 data nets over 120 ps for the second round
-       (``runs/route_dru_top_10.rst``); not built on the partitions' final B0 views, no
-       sign-off run
+     - on top run 13 with the partitions' final B0 views the first round added 285 cells
+       and its route kept 2 to 4 markers in one place in the channel between the slices
+       (``runs/route_dru_top_11.rst``); no second round, no sign-off run
 
 Our own flat timing of run 13 (``make flat-timing``, budgets counted from the top's own
 reference pins) meets setup and hold in both modes at SS, TT and FF: func setup +3.2 ps
