@@ -428,7 +428,7 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
    * - ``dru_top-b0``
      - not signed off
      - on top run 13 with the partitions' final B0 views the first round added 285 cells
-       and its route kept 2 to 4 markers in one place in the channel between the slices
+       and its route kept 2 to 12 markers in one place in the channel between the slices and was stopped
        (``runs/route_dru_top_11.rst``); no second round, no sign-off run
 
 Our own flat timing of run 13 (``make flat-timing``, budgets counted from the top's own

@@ -24,7 +24,8 @@ First round (``eco/eco.tcl``)
                             2 2 2 2
    marker round 1           the 2 nets on the markers (flow/eco_rounds.tcl): 72 5 4 4 ...
                             markers, 4 after its 20 passes
-   marker round 2           the 3 nets on those: running when this record was written
+   marker round 2           the 3 nets on those: 8, 12, 12 ... markers after its first
+                            passes; stopped as not converging
 
 The markers stand in one place, in the channel between the slices at x = 122.5 um,
 y = 106.6 to 107.2 um: M4 spacing between ``VDD`` and ``fill_data[0]`` and
@@ -37,5 +38,5 @@ near it cause the markers was not read. The earlier final attempt at commit e35c
 30; their place was not recorded. The trial with the slice's A0 views routed clean in 17
 passes.
 
-The top's B0 therefore has no layout of record, no second round and no sign-off run in
-this record.
+The run was stopped in marker round 2, so the top's B0 has no layout of record, no second
+round and no sign-off run.

@@ -88,4 +88,4 @@ b0_dru_frontend_10,dru_frontend,B0 ECO + flavour swaps with the B0 scripts of 06
 b0_dru_slice_10,dru_slice,fourth B0 try: first round (sizing first; no hold branch) + flavour swaps; flow extraction; second round route kept 4 markers (not finished),5.05,n/a,-3.77,0,4,n/a,n/a,06cd06b
 b0_dru_slice_11,dru_slice,fifth B0 try: first round of 06cd06b + second round (2 splits; 6 hold buffers; no sizing) routed clean; signoff setup/hold figures,0.96,0.0,3.97,0,0,6690.7,n/a,f88f7e3
 b0_dru_slice_11s,dru_slice,signoff of the fifth B0 try: SIGNOFF OPEN dru_slice-b0 (28 passed; electrical open on 4 frozen clock pins under a tool: row),0.96,n/a,3.97,0,0,6690.7,n/a,f88f7e3
-b0_dru_top_13f,dru_top,B0 first round on run 13 with the partitions final B0 views: 285 added; whole reroute held 2 markers pass 17-24 and 4 after marker round 1 (not finished),n/a,n/a,n/a,0,4,n/a,n/a,88bcf39
+b0_dru_top_13f,dru_top,B0 first round on run 13 with the partitions final B0 views: 285 added; whole reroute held 2 markers pass 17-24; 4 after marker round 1; 12 in round 2 (stopped as not converging),n/a,n/a,n/a,0,12,n/a,n/a,88bcf39

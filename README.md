@@ -46,7 +46,7 @@ timing and power rest on the macro's typical-only model and are estimates.
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,680, front end 31,087, top 9,491 | over plan |
 | SLVT share | at most 32% per level | front end 10.9%, slice run 7 5.1%, top run 13 17.4% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (B0 scripts of commit 06cd06b; setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, worst transition 110.8 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7, fifth try: `SIGNOFF OPEN dru_slice-b0` (28 passed; electrical open on 4 frozen clock-tree pins at up to 129.0 ps, a `tool:` row, `make b0-slew-dru_slice` PASS with data pins at most 118.4 ps; setup +0.96 ps at SS, hold +3.97 ps at FF; 545 cells added, 1.34%; hold buffers 0.04% of area; largest move 0.810 um; `runs/route_partitions_11.rst`, commit f88f7e3); top on run 13 with the partitions' final B0 views: first round 285 cells added (about 1.9%), 507 resized, setup +6.64 ps and hold +5.13 ps on the estimate, but its route kept 2 to 4 markers in one place in the channel between the slices, not finished (`runs/route_dru_top_11.rst`; a trial with the slice's A0 views routed clean, `runs/route_dru_top_10.rst`) | front end met; slice open on a `tool:` row; top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0` (B0 scripts of commit 06cd06b; setup +6.6 ps at SS, hold +3.8 ps at FF at 10 ps of uncertainty, worst transition 110.8 ps; 502 cells added, 1.42%; hold buffers 0.02% of area; largest move 0.918 um; `make b0-check-dru_frontend`); slice on run 7, fifth try: `SIGNOFF OPEN dru_slice-b0` (28 passed; electrical open on 4 frozen clock-tree pins at up to 129.0 ps, a `tool:` row, `make b0-slew-dru_slice` PASS with data pins at most 118.4 ps; setup +0.96 ps at SS, hold +3.97 ps at FF; 545 cells added, 1.34%; hold buffers 0.04% of area; largest move 0.810 um; `runs/route_partitions_11.rst`, commit f88f7e3); top on run 13 with the partitions' final B0 views: first round 285 cells added (about 1.9%), 507 resized, setup +6.64 ps and hold +5.13 ps on the estimate, but its route kept 2 to 12 markers in one place in the channel between the slices and was stopped (`runs/route_dru_top_11.rst`; a trial with the slice's A0 views routed clean, `runs/route_dru_top_10.rst`) | front end met; slice open on a `tool:` row; top open |
 
 ## Status
 
@@ -109,10 +109,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   before buffering, a trial with the slice's A0 views added 284 cells and routed clean
   (`runs/route_dru_top_10.rst`); on the final views the first round added 285 and read
   setup +6.64 ps at SS and hold +5.13 ps at FF on the estimate, but its route kept 2
-  markers from pass 17 to pass 24 and 4 after a marker round, all at (122.5, 106.6 to
-  107.2) um in the channel between the slices: M4 spacing between `VDD` and
-  `fill_data[0]` and `fill_data[234]` (`runs/route_dru_top_11.rst`). The cause is not
-  found; the top's second round and its sign-off have not been run (`b0_dru_top`).
+  markers from pass 17 to pass 24, 4 after a marker round and 12 in a second one,
+  stopped as not converging, at (122.5, 106.6 to 107.2) um in the channel between the
+  slices: M4 spacing between `VDD` and `fill_data[0]` and `fill_data[234]`
+  (`runs/route_dru_top_11.rst`). The cause is not found; the top's second round and its
+  sign-off have not been run (`b0_dru_top`).
 - Release 1.0.
 
 ## Layout of the repository
