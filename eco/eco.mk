@@ -18,6 +18,7 @@ B0_ARGS = FLOW_VARIANT=$(B0_VARIANT) $(if $(filter dru_top,$(1)),$(B0_TOP_ARGS))
 # The ECO reads A0's finish, which it never rebuilds: a missing one stops the digest.
 B0_BASE = $(addprefix $(call FLOW_RESULTS,$(1))/6_final.,odb spef)
 B0_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_ROOT)/eco/eco.tcl $(FLOW_ROOT)/eco/upsize.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl \
+  $(if $(ECO_WINDOW_ROUNDS_$(1)),$(FLOW_ROOT)/eco/window_rounds.tcl) \
   $(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py \
   $(foreach mode,func shift,$(FLOW_ROOT)/eco/$(1).$(mode).sdc $(FLOW_ROOT)/constraints/$(1).$(mode).sdc) \
   $(call B0_BASE,$(1)) $(if $(filter dru_top,$(1)),$(B0_PARTITION_VIEWS) \
@@ -31,7 +32,7 @@ B0_CHECK_IN = $(FLOW_ROOT)/scripts/b0_check.tcl
 # ECO settings passed on (eco/eco.tcl), each from NAME_LEVEL if that is set, else NAME;
 # ECO_HALO_UM narrows the neighbours that are rerouted.
 B0_SETTING_NAMES = ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_HALO_UM ECO_DROUTE_END_ITER ECO_REROUTE \
-  ECO_UPSIZE ECO_UPSIZE_SITES ECO_ALL_END_ITER ECO_HOLD_BRANCH
+  ECO_UPSIZE ECO_UPSIZE_SITES ECO_ALL_END_ITER ECO_HOLD_BRANCH ECO_WINDOW_ROUNDS
 B0_SETTINGS = $(foreach name,$(B0_SETTING_NAMES),$(if $($(name)_$(1)),$(name)=$($(name)_$(1)),$(if $($(name)),$(name)=$($(name)))))
 # the second round's settings (eco/b0_fix.tcl), passed the same way
 B0_FIX_SETTING_NAMES = ECO_SLEW_LIMIT ECO_FIX_HOLD_MARGIN ECO_FIX_SETUP_MARGIN ECO_FIX_SLEW_MARGIN ECO_FIX_UPSIZE_SITES
@@ -68,6 +69,13 @@ ECO_FIX_SLEW_MARGIN_dru_slice = 1
 # The top's whole reroute ends at pass 24, and the marker rounds of flow/eco_rounds.tcl
 # take what is left: on run 13 it held 2 markers from pass 23 to pass 30.
 ECO_ALL_END_ITER_dru_top = 24
+# On run 13 with the partitions' final B0 views, 2 markers stayed from pass 17 to pass 24 at
+# a strap pair of the M5 grid in the spine, where 12 M4 guides of one gcell row crossed the
+# straps' via stacks, against 8 guides and 8 routed wires there in A0, and the marker rounds
+# took them to 4 and 12 (runs/route_dru_top_11.rst). The top's first round then gets window
+# rounds (eco/window_rounds.tcl): every signal net in or across the marker's box is routed
+# again, with every layer of ECO_WINDOW_LAYERS (M2 to M6 unless set) open to it in the box.
+ECO_WINDOW_ROUNDS_dru_top = 1
 # A route of the changed nets and their neighbours kept 14 markers on the front end of
 # commit 667513a (runs/route_partitions_5.rst); the whole level is routed again from its
 # guides instead (flow/eco_rounds.tcl), which leaves ECO_HALO_UM unused.

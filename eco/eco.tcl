@@ -433,9 +433,26 @@ puts "b0: $moved A0 cells gave way to the resized ones"
 source $::env(FLOW_DIR)/eco_rounds.tcl
 set drc_report $::env(REPORTS_DIR)/b0_route_drc.rpt
 set rerouted {}
+# the placed round before its route, for a look at what the route leaves
+write_db $::env(OBJECTS_DIR)/b0_placed.odb
 if { [env_or ECO_REROUTE part] eq "all" } {
   global_route -end_incremental
+  # ECO_WINDOW_ROUNDS: the window rounds of eco/window_rounds.tcl for the markers that the
+  # whole route and its marker rounds leave
+  set window_rounds [env_or ECO_WINDOW_ROUNDS 0]
+  if { $window_rounds } {
+    source [file join [file dirname $::env(FLOW_DIR)] eco window_rounds.tcl]
+    set saved_guides [::eco_window_save]
+  }
   ::eco_route_all $drc_report b0
+  if { $window_rounds } {
+    foreach halo_um { 1.0 2.0 4.0 } {
+      if { [drt::detailed_route_num_drvs] == 0 } {
+        break
+      }
+      ::eco_window_round $drc_report $halo_um saved_guides b0
+    }
+  }
 } else {
   # reroute their nets
   set rerouted {}
