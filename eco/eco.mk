@@ -66,6 +66,11 @@ ECO_FIX_dru_top = 1
 # 1% of the limit.
 ECO_FIX_UPSIZE_SITES_dru_slice = 0
 ECO_FIX_SLEW_MARGIN_dru_slice = 1
+# The top's second round does the same: on the trial with the slice's A0 views a second
+# round that sized 9 drivers up read 416 markers after the first pass of its route
+# (runs/route_dru_top_10.rst).
+ECO_FIX_UPSIZE_SITES_dru_top = 0
+ECO_FIX_SLEW_MARGIN_dru_top = 1
 # The top's whole reroute ends at pass 24, and the marker rounds of flow/eco_rounds.tcl
 # take what is left: on run 13 it held 2 markers from pass 23 to pass 30.
 ECO_ALL_END_ITER_dru_top = 24
