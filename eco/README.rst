@@ -122,6 +122,16 @@ The earlier route of the changed nets and their neighbours within ``ECO_HALO_UM`
 (``runs/eco_route_1.rst``) is kept for ``ECO_REROUTE = part``; on the front end of commit
 667513a it kept 14 markers, most of them end-of-line keep-outs at cell pins that no pass
 could clear (``runs/route_partitions_5.rst``).
+The placed round is saved as ``b0_placed.odb`` before the route. Markers that the whole
+route and its marker rounds leave get window rounds where ``ECO_WINDOW_ROUNDS`` is set
+(the top, ``window_rounds.tcl``): every signal net on a marker, in its box grown by 1, 2
+and then 4 um, or with a guide across that box loses its wire and gets back the guides
+that it had before the route, with every layer of ``ECO_WINDOW_LAYERS`` (M2 to M6) open to
+it within the box, and the router runs again with every other net held. On the top of run
+13 the whole route kept 2 markers at a strap pair of the M5 grid in the spine, whose via
+stacks close about 5 of the 12 M4 tracks of a gcell row; the first round's guides put 12
+wires across it in one row, against 8 in A0, and rounds of the markers' own nets took
+them to 4 and 12 (``runs/route_dru_top_11.rst``).
 The stage fails when the detailed route ends with a violation. The cells that each step
 added are listed in ``b0_added.txt`` beside the result.
 
@@ -160,10 +170,12 @@ routed, extracted and swapped result (kept as ``6_0_round1``), for what needs a 
    but the buffer's two, which are estimated from placement. Since that moves the other
    endpoints of a shared net to the estimate too, the hold pass runs twice.
 
-The slice's second round sizes nothing (``ECO_FIX_UPSIZE_SITES = 0``) and works to 1%
-under the limit (``ECO_FIX_SLEW_MARGIN = 1``): on its fourth try the one driver that this
-round sized up grew to the left into an M2 short, and three of five split nets, split for
-pins within 3% of the limit, left shorts at their new buffers. A split buffer keeps a free
+The second round of the slice and of the top sizes nothing (``ECO_FIX_UPSIZE_SITES = 0``)
+and works to 1% under the limit (``ECO_FIX_SLEW_MARGIN = 1``): on the slice's fourth try
+the one driver that this round sized up grew to the left into an M2 short, and three of
+five split nets, split for pins within 3% of the limit, left shorts at their new buffers;
+on the top's trial with the slice's A0 views, a second round that sized 9 drivers up read
+416 markers after the first pass of its route (``runs/route_dru_top_10.rst``). A split buffer keeps a free
 site on either side, since one that abutted a ``BUFx6f``'s output kept an M2 short at its
 own output pin through every marker round (``runs/route_partitions_11.rst``).
 
