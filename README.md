@@ -112,7 +112,13 @@ Open, each listed in `signoff/pending` with its figure and cause:
   markers from pass 17 to pass 24, 4 after a marker round and 12 in a second one,
   stopped as not converging, at (122.5, 106.6 to 107.2) um in the channel between the
   slices: M4 spacing between `VDD` and `fill_data[0]` and `fill_data[234]`
-  (`runs/route_dru_top_11.rst`). The cause is not found; the top's second round and its
+  (`runs/route_dru_top_11.rst`). The place was read on the first round's placed
+  database: the top's M5 strap pair at x = 122.3 to 122.6 um in the spine takes about 5 of
+  the 12 M4 tracks a row with its via stacks, and the first round's global route puts 12
+  M4 guides across it in the row where A0 had 8 (same record). Commit 5610805 adds window
+  rounds (`eco/window_rounds.tcl`: the nets around each remaining marker lose their wires
+  and get their guides widened by 1, 2 and then 4 um), and commit ba16366 drops the second
+  round's sizing; neither has been run on the top yet, and the top's second round and its
   sign-off have not been run (`b0_dru_top`).
 - Release 1.0.
 
