@@ -22,7 +22,10 @@ is its fifth try, with those of commit f88f7e3 (`runs/route_partitions_11.rst`).
 is its run 13, built by `make` at eight threads on those two partitions with the flow files
 of commit ee8b0b8 (`runs/route_dru_top_9.rst`). The three levels were then signed off
 again, each with a whole `signoff run` (`make signoff-LEVEL`), on the databases that
-`make` holds at commit 1665995: `SIGNOFF PASS` for each. Every sign-off run is recorded in `runs/signoff.csv`. Flat
+`make` holds at commit 1665995: `SIGNOFF PASS` for each. A build of every level from a
+clean checkout of commit 956f382, on an empty build folder, gave `SIGNOFF PASS` for the
+three A0 levels and the front end's B0 again, with every figure in `runs/signoff.csv` the
+same (`runs/release_1.rst`). Every sign-off run is recorded in `runs/signoff.csv`. Flat
 timing, scan shift, the SRAM lead, B0 sizes, moves and transitions and SLVT share come
 from our own scripts. The bench figures are from the sign-off runs' bench check. SRAM
 timing and power rest on the macro's typical-only model and are estimates.
@@ -120,7 +123,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   and get their guides widened by 1, 2 and then 4 um), and commit ba16366 drops the second
   round's sizing; neither has been run on the top yet, and the top's second round and its
   sign-off have not been run (`b0_dru_top`).
-- Release 1.0.
+- Release 1.0. The first release build (commit 956f382, `runs/release_1.rst`) signed off
+  A0 at every level and the front end's B0, but its slice B0 came out other than the fifth
+  try of record: the first round that a clean build gives had not been run before, and
+  the second round on it kept one M2 short at a split buffer's output pin, so the slice
+  has no B0 of that build and the top's B0 was not reached.
 
 ## Layout of the repository
 
