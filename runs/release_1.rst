@@ -74,7 +74,10 @@ The marker is an M2 short between ``net13479`` (``load_slew13480`` to ``_52734_/
 ``place8908/A``, a held net) and ``b0fix_2_net14816``, the output of the split buffer
 ``b0fix_214817`` (``BUFx12f``, 126.630 to 127.602 um in the row at y = 39.69 um), at
 (127.399 to 127.463, 39.726 to 39.744) um, inside the buffer's outline near its output
-pin. The row is dense XNOR, OA22 and MAJ logic; the buffer has 5 free sites on its left
+pin: the buffer's net reaches the lower bar of its ``Y`` pin (M1, y = 39.717 to 39.735 um in
+the mirrored cell) with a VIA12 and VIA23 stack at (127.413, 39.735) um, and the short is
+that stack's M2 pad against ``net13479`` (read on ``b0_fix_failed.odb``). The row is dense
+XNOR, OA22 and MAJ logic; the buffer has 5 free sites on its left
 and 1 on its right. ``eco/b0_fix.tcl`` wrote ``b0_fix_failed.odb`` and stopped, so the
 slice has no B0 of this build and its ``tool:`` row (``dru_slice-b0:electrical``) was not
 tried again.
