@@ -32,8 +32,9 @@ source /opt/signoff/sdc.tcl
 
 # core ports, 30% of the period on our side of each boundary path
 set core_inputs [get_ports {core_reset ring_reset_core scan_en scan_in[0]
-  query_data[*] query_valid query_last query_fill_count[*] coef_credit[*]}]
-set core_outputs [get_ports {scan_out[0] query_ready cfg_valid coef_valid[*] coef_data[*]}]
+  query_data[*] query_valid query_last query_fill_count[*] query_waiting coef_credit[*]}]
+set core_outputs [get_ports {scan_out[0] query_ready query_hold query_started cfg_valid
+  coef_valid[*] coef_data[*]}]
 set core_clock [at_mean_arrival clk]
 set core_budget [expr {$boundary_share * $clk_period}]
 set_input_delay {*}$core_clock -max $core_budget $core_inputs

@@ -27,6 +27,9 @@ module dru_frontend (
   input  logic                           query_last,
   output logic                           query_ready,
   input  logic [31:0]                    query_fill_count,
+  output logic                           query_hold,
+  output logic                           query_started,
+  input  logic                           query_waiting,
   output logic                           cfg_valid,
   output logic [3:0]                     coef_valid,
   output logic [dru_pkg::COEF_WIDTH-1:0] coef_data,
@@ -111,6 +114,8 @@ module dru_frontend (
   logic [31:0]  reg_rdata;
   logic         core_safe;
   logic         core_pending;
+  logic [2:0]   pending_age;
+  logic         reference_waiting;
   logic         unused_core_load;
   logic         config_loaded;
   logic         config_idle;
@@ -126,10 +131,10 @@ module dru_frontend (
   logic [31:0]  issue_count;
   logic         unused_scan_in;
 
-  // Both core-side resets pass a flop before their fan-out, because a port has only a
-  // fifth of the period on our side. Every control register therefore restarts one cycle
-  // after the other partitions. A slice returns credits only for samples it was sent, so
-  // the counts still agree when both sides leave reset.
+  // Both core-side resets pass a flop before their fan-out, because a port has only 30% of
+  // the period on our side. Every control register therefore restarts with the slices', one
+  // cycle after the top's own logic. A slice returns credits only for samples it was sent,
+  // so the counts still agree when both sides leave reset.
   always_ff @(posedge clk) begin
     reset <= core_reset;
     ring_reset_local <= ring_reset_core;
@@ -193,7 +198,7 @@ module dru_frontend (
   assign at_reference = beat_index == 6'd0;
   assign at_head_start = ~at_reference & (head_beat == 3'd0);
   assign beat_present = filling | (skid_valid & ~dropping);
-  assign beat_allowed = at_reference ? ~core_pending : (~at_head_start | (admit_ready[head[1:0]] & ~base_pending));
+  assign beat_allowed = at_reference | ~at_head_start | (admit_ready[head[1:0]] & ~base_pending);
   assign beat_take = beat_present & beat_allowed;
   assign beat_last = ~filling & skid_data[128];
   assign drop_take = dropping & skid_valid;
@@ -417,8 +422,28 @@ module dru_frontend (
 
   assign core_status = {issue_count, clamp_count, query_count, 29'd0, sticky};
 
+  // Transfer hold. The top stops beat 0 at its port two cycles after a transfer becomes
+  // pending, and reports the beats 0 that it took and we have not yet framed one cycle
+  // late, which we register again. A transfer therefore waits for four cycles of pending
+  // and then for a query boundary with no taken beat 0 left in the skids, so a query taken
+  // before the hold is mapped with the configuration it was taken under.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      query_hold <= 1'b0;
+      query_started <= 1'b0;
+      reference_waiting <= 1'b0;
+      pending_age <= 3'd0;
+    end else begin
+      query_hold <= core_pending;
+      query_started <= query_taken;
+      reference_waiting <= query_waiting;
+      pending_age <= core_pending ? {pending_age[1:0], 1'b1} : 3'd0;
+    end
+  end
+
   // A transfer waits for a query boundary with every offset beat mapped and counted.
-  assign core_safe = at_reference & ~filling & ~offset_valid & ~coord_valid & ~clamp_valid & ~map_busy;
+  assign core_safe = at_reference & ~filling & ~offset_valid & ~coord_valid & ~clamp_valid & ~map_busy
+                   & pending_age[2] & ~reference_waiting;
 
   // ring node 1
   dru_ring_node u_ring_node (

@@ -119,7 +119,11 @@ module dru_frontend_issue (
         ready[exp_slot] <= 1'b1;
       end
       if (grant_valid) begin
-        position[4*grant +: 4] <= grant_position + 4'd1;
+        for (int slice = 0; slice < 4; slice++) begin
+          if (grant == 2'(slice)) begin
+            position[4*slice +: 4] <= grant_position + 4'd1;
+          end
+        end
         last_grant <= grant;
         if (final_sample[grant]) begin
           occupied[grant_slot] <= 1'b0;

@@ -47,6 +47,7 @@ module dru_ring_node (
     .in_valid  (in_valid),
     .in_data   ({in_last, in_data}),
     .in_ready  (in_ready),
+    .in_stop   (1'b0),
     .out_valid (byte_valid),
     .out_data  ({byte_last, byte_data}),
     .out_ready (pass_ready)
@@ -127,6 +128,7 @@ module dru_ring_node (
     .in_valid  (byte_valid),
     .in_data   ({byte_last, pass_data}),
     .in_ready  (pass_ready),
+    .in_stop   (1'b0),
     .out_valid (out_valid),
     .out_data  ({out_last, out_data}),
     .out_ready (out_ready)

@@ -49,6 +49,7 @@ module dru_ring_regs #(
   logic         busy;
   logic         request_start;
   logic         request_core;
+  logic         request_seen_low;
   logic         acknowledge;
   logic [127:0] snapshot;
 
@@ -107,7 +108,6 @@ module dru_ring_regs #(
       sync_wanted <= 1'b0;
       clear_wanted <= 1'b0;
       request <= 1'b0;
-      transfer_clear <= 1'b0;
       snapshot_valid <= 1'b0;
     end else begin
       if (reg_write & (reg_addr == ADDR_CONTROL) & reg_wdata[0] & ~busy) begin
@@ -119,7 +119,6 @@ module dru_ring_regs #(
       end
       if (request_start) begin
         request <= 1'b1;
-        transfer_clear <= clear_wanted & sync_wanted;
       end else if (acknowledge_ring) begin
         request <= 1'b0;
       end
@@ -136,6 +135,14 @@ module dru_ring_regs #(
       dropped <= 1'b1;
     end else if (reg_write & (reg_addr == ADDR_STATE) & reg_wdata[2]) begin
       dropped <= 1'b0;
+    end
+  end
+
+  // The clear flag is not reset, so that it stays still while a reset of the ring side
+  // reaches the core side, which may still load in those few cycles.
+  always_ff @(posedge ring_clk) begin
+    if (request_start) begin
+      transfer_clear <= clear_wanted & sync_wanted;
     end
   end
 
@@ -169,7 +176,18 @@ module dru_ring_regs #(
     .q   (request_core)
   );
 
-  assign core_pending = request_core & ~acknowledge;
+  // After a reset of either side the core waits to see the request low before it takes
+  // one, because a request that a ring reset abandons falls on the core side only some
+  // cycles after the reset, and loading it then would repeat its load and clear.
+  always_ff @(posedge clk) begin
+    if (handshake_reset_core) begin
+      request_seen_low <= 1'b0;
+    end else if (~request_core) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
+  assign core_pending = request_core & ~acknowledge & request_seen_low;
   assign core_load = core_pending & core_safe;
   assign core_clear = core_load & transfer_clear;
 

@@ -1,4 +1,4 @@
-// Two-entry skid buffer with registered ready
+// Two-entry skid buffer with registered ready; in_stop holds ready low in the next cycle
 module dru_skid #(
   parameter int WIDTH = 8,
   parameter bit CLEAR_DATA = 1'b0
@@ -8,6 +8,7 @@ module dru_skid #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
+  input  logic             in_stop,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready
@@ -34,7 +35,7 @@ module dru_skid #(
         out_valid <= spare_valid | in_take;
       end
       spare_valid <= spare_next;
-      in_ready <= ~spare_next;
+      in_ready <= ~spare_next & ~in_stop;
     end
   end
 

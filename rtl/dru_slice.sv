@@ -108,9 +108,9 @@ module dru_slice (
   assign scan_out = 2'b00;
 
   // The core resets arrive late in the cycle and reach hundreds of registers, so each
-  // takes one more stage here. The slice then leaves reset one cycle after the other
-  // partitions. Nothing reaches it in that cycle, since fill_ready is still 0 and the
-  // front end sends no sample before its own configuration load.
+  // takes one more stage here. The slice then leaves reset with the front end, one cycle
+  // after the top's own logic. Nothing reaches it in that cycle, since fill_ready is still 0
+  // and the front end sends no sample before its own configuration load.
   always_ff @(posedge clk) begin
     reset <= core_reset;
     reset_from_ring <= ring_reset_core;

@@ -51,6 +51,7 @@ module dru_slice_schedule (
 
   logic [WIDTH-1:0]      older;
   logic [WIDTH-1:0]      newer;
+  logic [7:0]            fence_ahead;
   logic                  fence_passed;
   logic                  candidate_slot;
   logic                  candidate_first;
@@ -134,8 +135,11 @@ module dru_slice_schedule (
   assign older = queue_entry[WIDTH*{queue_read, 1'b0} +: WIDTH];
   assign newer = queue_entry[WIDTH*{queue_read, 1'b1} +: WIDTH];
 
-  // Bit 7 of (written - fence) mod 256, which is 0 once the fence has passed.
-  assign fence_passed = ~(written_count[7] ^ older[104] ^ (written_count[6:0] < older[103:97]));
+  // At most eight beats counted into a fence are still unwritten, and the top stops fills
+  // before the written count runs 240 beats past a fence in flight, so a fence has not
+  // passed exactly when (fence - written) mod 256 lies in 1 to 15.
+  assign fence_ahead = older[104:97] - written_count;
+  assign fence_passed = (fence_ahead == 8'd0) | (fence_ahead[7:4] != 4'd0);
 
   assign candidate_slot = older[74];
   assign candidate_first = older[75] | newer[75];
@@ -171,8 +175,12 @@ module dru_slice_schedule (
         corner = 2'(parity) ^ {y0[0], x0[0]};
         x_word = 2'((x0 + {2'd0, corner[0]}) >> 1);
         y_word = 2'((y0 + {2'd0, corner[1]}) >> 1);
-        next_read[4*level + parity] = 1'b1;
-        next_base[4*(4*level + parity) +: 4] = {y_word, x_word};
+        for (int macro_level = 0; macro_level < 4; macro_level++) begin
+          if (level == 2'(macro_level)) begin
+            next_read[4*macro_level + parity] = 1'b1;
+            next_base[4*(4*macro_level + parity) +: 4] = {y_word, x_word};
+          end
+        end
         next_coef[16*(4*sample + parity) +: 16] = entry[16*corner +: 16];
       end
     end
@@ -246,8 +254,10 @@ module dru_slice_schedule (
   assign head_esum = older[96:77];
 
   always_ff @(posedge clk) begin
-    if (head_start) begin
-      slot_head_low[2*candidate_slot +: 2] <= older[73:72];
+    for (int slot = 0; slot < 2; slot++) begin
+      if (head_start & (candidate_slot == 1'(slot))) begin
+        slot_head_low[2*slot +: 2] <= older[73:72];
+      end
     end
   end
 

@@ -46,12 +46,16 @@ module dru_top (
   logic                  query_last;
   logic                  query_ready;
   logic [31:0]           query_fill_count;
+  logic                  query_hold;
+  logic                  query_started;
+  logic                  query_waiting;
   logic                  cfg_valid;
 
   logic [255:0]          fill_data;
   logic [10:0]           fill_user;
   logic [3:0]            fill_valid;
   logic [3:0]            fill_ready;
+  logic [3:0]            fill_hold;
 
   logic [COEF_WIDTH-1:0] frontend_coef_data;
   logic [3:0]            frontend_coef_valid;
@@ -97,7 +101,12 @@ module dru_top (
     .query_tready     (query_tready),
     .fill_accept      (fill_tvalid & fill_tready),
     .fill_slice       (fill_tuser[9:8]),
+    .fill_hold        (fill_hold),
+    .query_done       (result_tvalid & result_tready & result_tlast),
     .cfg_valid        (cfg_valid),
+    .query_hold       (query_hold),
+    .query_started    (query_started),
+    .query_waiting    (query_waiting),
     .query_data       (query_data),
     .query_valid      (query_valid),
     .query_last       (query_last),
@@ -116,7 +125,8 @@ module dru_top (
     .fill_data   (fill_data),
     .fill_user   (fill_user),
     .fill_valid  (fill_valid),
-    .fill_ready  (fill_ready)
+    .fill_ready  (fill_ready),
+    .fill_hold   (fill_hold)
   );
 
   // coefficient bus
@@ -156,6 +166,7 @@ module dru_top (
     .in_valid  (ring_in_valid),
     .in_data   ({ring_in_last, ring_in_data}),
     .in_ready  (ring_in_ready),
+    .in_stop   (1'b0),
     .out_valid (hop_valid[0]),
     .out_data  ({hop_last[0], hop_data[7:0]}),
     .out_ready (hop_ready[0])
@@ -206,6 +217,9 @@ module dru_top (
     .query_last       (query_last),
     .query_ready      (query_ready),
     .query_fill_count (query_fill_count),
+    .query_hold       (query_hold),
+    .query_started    (query_started),
+    .query_waiting    (query_waiting),
     .cfg_valid        (cfg_valid),
     .coef_valid       (frontend_coef_valid),
     .coef_data        (frontend_coef_data),
@@ -355,6 +369,7 @@ module dru_top (
     .in_valid  (hop_valid[6]),
     .in_data   ({hop_last[6], hop_data[55:48]}),
     .in_ready  (hop_ready[6]),
+    .in_stop   (1'b0),
     .out_valid (ring_out_valid),
     .out_data  ({ring_out_last, ring_out_data}),
     .out_ready (ring_out_ready)

@@ -52,6 +52,7 @@ module dru_top_result_merge (
     .in_valid  (pick_valid),
     .in_data   ({pick_last & (pick_head == 3'd7), pick_head, pick_data}),
     .in_ready  (merge_ready),
+    .in_stop   (1'b0),
     .out_valid (result_tvalid),
     .out_data  ({result_tlast, result_tuser, result_tdata}),
     .out_ready (result_tready)

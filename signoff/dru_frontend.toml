@@ -33,12 +33,6 @@ sdc = ["constraints/dru_frontend.shift.sdc"]
 module = "dru_clock_gate"
 reason = "latch-based clock gate whose behaviour depends on the order of the latch and the clock edge"
 
-# Yosys writes a variable-offset part-select assignment as a part-select of the narrow
-# source at a negative offset, which Verilator reads at offset 0.
-[[mutants.keep]]
-module = "dru_frontend_issue"
-reason = "its variable-offset part-select write (position) comes back from Yosys as a negative-offset part-select that Verilator reads at offset 0"
-
 # Scan is inserted by the flow: flops are swapped at the floorplan and stitched after the
 # first global placement, so the netlist has SI and SE pins that the RTL lacks.
 [[inserted]]

@@ -37,12 +37,6 @@ model = ["tb/models/fakeram7_256x32.sv"]
 module = "dru_clock_gate"
 reason = "latch-based clock gate whose behaviour depends on the order of the latch and the clock edge"
 
-# Yosys writes a variable-offset part-select assignment as a part-select of the narrow
-# source at a negative offset, which Verilator reads at offset 0.
-[[mutants.keep]]
-module = "dru_slice_schedule"
-reason = "its variable-offset part-select writes (next_base, slot_head_low) come back from Yosys as negative-offset part-selects that Verilator reads at offset 0"
-
 # Scan is inserted by the flow: flops are swapped at the floorplan and stitched after the
 # first global placement, so the netlist has SI and SE pins that the RTL lacks.
 [[inserted]]

@@ -61,16 +61,6 @@ lib = { slow = "$views/dru_frontend/b0/dru_frontend_slow.lib", typical = "$views
 module = "dru_clock_gate"
 reason = "latch-based clock gate whose behaviour depends on the order of the latch and the clock edge"
 
-# Yosys writes a variable-offset part-select assignment as a part-select of the narrow
-# source at a negative offset, which Verilator reads at offset 0.
-[[mutants.keep]]
-module = "dru_frontend_issue"
-reason = "its variable-offset part-select write (position) comes back from Yosys as a negative-offset part-select that Verilator reads at offset 0"
-
-[[mutants.keep]]
-module = "dru_slice_schedule"
-reason = "its variable-offset part-select writes (next_base, slot_head_low) come back from Yosys as negative-offset part-selects that Verilator reads at offset 0"
-
 # Scan ports in functional mode, and every port in shift, take the query budget.
 [[timing.port]]
 name = "scan_*"

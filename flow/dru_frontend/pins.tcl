@@ -1,6 +1,7 @@
 # Front end pins: queries from the west, coefficients and credits out east at mid-height
 set_io_pin_constraint -region left:* -pin_names {
-  query_data[*] query_valid query_last query_ready query_fill_count[*] cfg_valid
+  query_data[*] query_valid query_last query_ready query_fill_count[*]
+  query_hold query_started query_waiting cfg_valid
 }
 set_io_pin_constraint -region right:84-126 -pin_names {coef_valid[*] coef_data[*] coef_credit[*]}
 set_io_pin_constraint -region top:* -pin_names {
