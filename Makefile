@@ -70,10 +70,10 @@ signoff: $(addprefix signoff-,$(LEVELS)) $(addprefix signoff-b0-,$(LEVELS)) own-
 # scan-chain check and scan shift through every chain, with the floorplan check on the
 # placement that was routed (the final database's fill cells would count as utilization:
 # 100% on the front end); then flat timing across
-# the hierarchy, the SRAM clock's lead, the B0 moves and transitions, and the cases that show
+# the hierarchy on A0 and on B0, the SRAM clock's lead, the B0 moves and transitions, and the cases that show
 # each check failing on a spoiled input.
 .PHONY: own-checks $(addprefix own-checks-,$(LEVELS))
-own-checks: $(addprefix own-checks-,$(LEVELS)) flat-timing sram-lead $(addprefix b0-check-,$(LEVELS)) \
+own-checks: $(addprefix own-checks-,$(LEVELS)) flat-timing flat-timing-b0 sram-lead $(addprefix b0-check-,$(LEVELS)) \
   $(addprefix b0-slew-,$(LEVELS)) check-cases
 $(addprefix own-checks-,$(LEVELS)): own-checks-%: $(FLOW_STAMPS)/%/eco.done scan-shift-%
 	CHECK_ODB=$(call FLOW_RESULTS,$*)/6_final.odb $(OPENROAD) -no_init -exit $(FLOW_ROOT)/scripts/check_slvt.tcl

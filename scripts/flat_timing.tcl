@@ -207,7 +207,7 @@ if { ![info exists ::env(FLAT_SESSION)] } {
   }
 
   # verdict
-  set margins [expr {$b0 ? "hold uncertainty raised to 10 ps (B0)" : "uncertainty from the SDC"}]
+  set margins [expr {$b0 ? "B0 databases and constraints" : "A0 databases and constraints"}]
   if { [llength $violations] } {
     lappend summary "flat_timing: FAIL, $margins: [join $violations {; }]"
   } else {
@@ -299,9 +299,6 @@ if { [llength $sdc_complaints] } {
 }
 if { $clocks eq "propagated" } {
   set_propagated_clock [all_clocks]
-}
-if { $b0 } {
-  set_clock_uncertainty -hold 10 [all_clocks]
 }
 
 # figures
