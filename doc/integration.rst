@@ -284,12 +284,12 @@ below them, and a macro grid joins the partitions' M5 straps to M6
 (``flow/dru_top/pdn.tcl``). ``pins_dru_top.csv`` lists every strap.
 
 The static drop budget is 3% per rail: 1% inside the front end and each slice, and 2% in
-the top (``ir_drop_pct`` in ``signoff/*.limits.toml``). The plan is for the parent to feed
-the block where its M8 straps cross the block's M7 straps, every 20 um in both
-directions (design review R11). Note that the IR figures do not assume that feed.
-``signoff/dru_top.toml`` has no ``[power]`` section, so sign-off feeds each net over all of
-its M7 pins along their whole length, and the drop with feed points 20 um apart has not
-been analysed. The figures on that basis:
+the top (``ir_drop_pct`` in ``signoff/*.limits.toml``). The parent feeds the block where
+its M8 straps cross the block's M7 straps, every 20 um in both directions (design review
+R11), and the top's sign-off takes exactly those points as its sources
+(``signoff/dru_top.sources.toml``, written by ``scripts/power_sources.py`` from the routed
+top and checked against it before each run). A partition's sign-off feeds it over its own
+top straps. The figures of the layouts of record:
 
 .. list-table::
    :header-rows: 1
@@ -301,15 +301,15 @@ been analysed. The figures on that basis:
    * - ``dru_frontend``
      - 0.24%
      - 1%
-     - ``runs/route_partitions_3.rst``
-   * - ``dru_slice``
-     - 0.64%
+     - ``runs/route_partitions_5.rst``
+   * - ``dru_slice`` (run 7)
+     - 0.48%
      - 1%
-     - ``runs/route_partitions_3.rst``
-   * - ``dru_top`` (run 6)
-     - 2.46% on VDD, 2.41% on VSS, at ``u_slice2``
+     - ``runs/route_partitions_7.rst``
+   * - ``dru_top`` (run 13)
+     - 1.45% on VDD, 1.51% on VSS
      - 2%
-     - ``runs/route_dru_top_5.rst``
+     - ``runs/route_dru_top_9.rst``
 
 SRAM model
 ----------

@@ -269,11 +269,15 @@ A packet is six bytes, with ``last`` on byte 5:
 The node whose number is in the header sets the hit bit as the header passes.
 On a read it replaces the four data bytes with the register's value. On a
 write it writes the register when byte 5 passes. A packet with ``last`` before
-byte 5, or with no ``last`` on byte 5, is passed on unchanged except for the
-hit bit, and nothing is written. After such a packet every node takes the byte
-after the next ``last`` as a header. The host sends reads with any data bytes
-and checks the hit bit of the returned packet. Packets to a node number above
-5 come back with hit 0.
+byte 5, or with no ``last`` on byte 5, writes nothing and is passed on
+unchanged except for the hit bit and, on a read, the data bytes up to byte 5,
+which may carry the register's value. After such a packet every node takes
+the byte after the next ``last`` as a header. The host sends headers with
+hit 0, and a node acts on its packets whatever hit they carry. The host sends
+reads with any data bytes and checks the hit bit of the returned packet.
+Packets to a node number above 5 come back with the hit bit they were sent
+with. A byte leaves ``ring_out`` 13 ``ring_clk`` cycles after it enters
+``ring_in``, when neither end stalls.
 
 Every node has these registers. Unused addresses read as 0 and ignore writes.
 
@@ -292,7 +296,7 @@ Every node has these registers. Unused addresses read as 0 and ignore writes.
    * - 0x01
      - ``CONTROL``
      - W
-     - ``[0]`` SYNC starts a transfer between the ring and the core; ``[1]`` CLEAR with it clears the core's sticky bits and counters. Reads 0.
+     - ``[0]`` SYNC starts a transfer between the ring and the core; ``[1]`` CLEAR with it clears the core's sticky bits and counters once ``STATUS`` has captured them. Reads 0.
    * - 0x02
      - ``STATE``
      - R, W1C
@@ -300,7 +304,7 @@ Every node has these registers. Unused addresses read as 0 and ignore writes.
    * - 0x03
      - ``SCRATCH``
      - R/W
-     - 32 bits, no function
+     - 32 bits, no function; reset value 0
    * - 0x10 to 0x13
      - ``GEOMETRY[l]``
      - R/W
@@ -348,12 +352,15 @@ configurations. The host changes the window by writing ``GEOMETRY`` for every
 level it moves, writing SYNC, and reading ``STATE`` until BUSY is 0. Only
 then is a following beat 0 sure to use the new values. Writes to ``GEOMETRY``
 while BUSY take effect at the next SYNC. A SYNC while BUSY is dropped and sets
-DROPPED.
+DROPPED. On a core at its safe point BUSY falls within 16 ``ring_clk`` cycles
+of the SYNC passing the node.
 
 After a core reset, the front end loads the ring registers as they then
 stand, by a transfer of its own that starts as soon as the ring is out of
 reset, and ``query_tready`` stays 0 until that load is done. A ring reset
-returns the ring registers to their reset values and leaves the core's copy
+before then either lets the load finish with the registers as they stood or
+starts it again, with their reset values, once the ring is out of reset. A ring
+reset returns the ring registers to their reset values and leaves the core's copy
 and counters alone.
 
 Resets
@@ -365,7 +372,8 @@ resets are released five cycles of their own clock after the pin rises, and
 the ports follow one cycle later: ``fill_tready`` six ``clk`` cycles after
 ``rst_n`` rises and ``ring_in_ready`` six ``ring_clk`` cycles after
 ``ring_rst_n`` rises. ``query_tready`` rises only once the front end has
-reloaded its configuration, within 100 ns of ``rst_n`` rising.
+reloaded its configuration, within 100 ns of the later of ``rst_n`` and
+``ring_rst_n`` rising.
 
 .. list-table::
    :header-rows: 1
@@ -375,19 +383,19 @@ reloaded its configuration, within 100 ns of ``rst_n`` rising.
      - core (``rst_n``)
      - ring (``ring_rst_n``)
    * - stream ports
-     - ``query_tready``, ``fill_tready`` and ``result_tvalid`` are 0 during reset; queries and results in flight are lost
+     - ``query_tready``, ``fill_tready`` and ``result_tvalid`` are 0 from the third ``clk`` edge after ``rst_n`` falls; queries and results in flight are lost
      - no effect
    * - ring ports
-     - no effect; a transfer in progress is abandoned and BUSY falls
-     - ``ring_in_ready`` and ``ring_out_valid`` are 0; bytes in the ring are lost, and the first byte after reset is a header
+     - no effect; a transfer in progress is abandoned and BUSY falls; a SYNC during the reset is ignored
+     - ``ring_in_ready`` and ``ring_out_valid`` are 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls; bytes in the ring are lost, and the first byte after reset is a header
    * - configuration
      - the core's copy is cleared, then reloaded from the ring registers
      - ring registers return to reset values; the core keeps its copy
    * - counters, sticky bits
-     - core's cleared
+     - core's cleared; ``STATUS`` snapshots cleared
      - ``STATUS`` snapshots cleared; core's kept
    * - feature window
-     - kept
+     - kept, except positions of fill beats not yet written, which are undefined
      - kept
 
 When both resets are asserted together, both columns apply. Because ARESETn
@@ -417,7 +425,10 @@ last transfer, never a torn mixture.
 **Back-pressure.** ``result_tready`` low stalls the result stream. Results
 then back up through the slices into the front end, which stops taking
 queries. ``fill_tready`` falls while the slice that owns a beat's head has no
-room. Nothing is dropped.
+room, and once about 224 beats for that slice have been accepted after beat 0
+of the oldest query that has not yet sent its last result beat. ``query_tready``
+is 0 on beat 0 while a front-end transfer is pending and while eight queries
+are between beat 0 and their last result beat. Nothing is dropped.
 
 Performance
 -----------

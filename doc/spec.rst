@@ -167,6 +167,15 @@ Front end, beyond the common ports:
    * - ``query_fill_count[31:0]``
      - in
      - with each beat: fill beats accepted at the port for slice s before this beat, modulo 256, in ``[8s+7:8s]``
+   * - ``query_hold``
+     - out
+     - a transfer is pending; the top takes no beat 0 at its port from the next cycle
+   * - ``query_started``
+     - out
+     - pulse, one cycle after the front end framed a beat 0
+   * - ``query_waiting``
+     - in
+     - the top has taken a beat 0 at its port that the front end has not yet framed
    * - ``cfg_valid``
      - out
      - the core holds a loaded configuration; the top keeps ``query_tready`` at 0 until it is 1
@@ -295,11 +304,16 @@ The fill engine holds four beats and writes up to two macros a cycle, each
 in a level that the running pair does not read, one word per macro per
 cycle. It retires beats in order and counts written beats modulo 256. To keep
 ``fill_valid`` off every enable, a slice takes at most one fill beat every other
-cycle and sends at most one result beat every other cycle; four slices still
-take one fill beat a cycle in all, and a head's four result beats take eight
-cycles against the 64 that a head lasts at two lanes. A pair
-waits until ``written - fence`` modulo 256 is below 128, so a query sees every
-beat that the port accepted before its beat 0, even one still in the top.
+cycle and sends at most one result beat every other cycle. Four slices take
+one fill beat a cycle in all while no two consecutive beats of a slice fall in
+one macro. Two that do are written one after the other, so a whole window in
+order y, x, level, head takes about 1.13 cycles a beat. A head's four result
+beats take eight cycles against the 64 that a head lasts at two lanes. A pair
+waits while ``fence - written`` modulo 256 lies in 1 to 15, so a query sees
+every beat that the port accepted before its beat 0, even one still in the top.
+At most eight such beats are ever unwritten, and the top keeps the fences of
+the queries in flight and stops fills to a slice 224 beats past the oldest, so
+the written count never runs far enough ahead of a waiting fence to wrap.
 
 Top
 ---
@@ -307,6 +321,14 @@ Top
 The top registers every port next to its pin. Query beats pass a skid that
 attaches the per-slice fill counts; fill beats pass a skid and the fill
 router, which sends each beat on a shared 256-bit bus with a valid per slice.
+The query stage frames the port's beats by count as the front end does. It
+holds beat 0 at the pins while the front end reports a pending transfer, and
+counts the beats 0 that it has taken and the front end has not yet framed. The
+front end loads a transfer only after four cycles of pending and with that
+count at 0, so every query taken before the hold is mapped under the old
+configuration. The stage also keeps the fill counts of each query in flight,
+from beat 0 to its last result beat (eight entries, beat 0 waits when all are
+taken), and holds fills to a slice 224 beats past the oldest of them.
 The coefficient bus crosses the top in two register stages, the credits in
 two. The result merge takes heads round robin from slices 0, 1, 2 and 3,
 which is the order in which they finish, and streams their beats onto the
@@ -325,7 +347,9 @@ safe point, loads the copy and captures its status in one cycle, and raises
 the acknowledge; the ring side then drops the request, and the core side its
 acknowledge. The transfer register and the status snapshot are stable
 whenever the other side reads them, which is what makes the data crossing
-safe.
+safe. After a reset of either side the core side takes a request only once it
+has seen the request low, because a request that a ring reset abandons falls
+on the core side a few cycles after the reset has reached it.
 
 Memories
 --------
