@@ -79,7 +79,10 @@
       "+test=config",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=fence_wrap",
+      "+test=cfg_order",
+      "+test=ring_reset_clear"
     ],
     "timescale": "1ns/1ps"
   },

@@ -307,6 +307,10 @@ module dru_tb;
     bit           first_seen [8];
     bit           reported;
     longint       start_cycle;
+    bit           started;
+    realtime      start_ns;
+    bit           ended;
+    realtime      end_ns;
   endclass
 
   query_item    query_queue [$];
@@ -540,6 +544,8 @@ module dru_tb;
     int ending;
     predict(query);
     query.start_cycle = cycle;
+    query.started = 1'b1;
+    query.start_ns = $realtime;
     expect_queue.push_back(query);
     count_queries++;
     ending = first_last(query);
@@ -585,6 +591,8 @@ module dru_tb;
         end
         query_index++;
         if (query_index == query_current.beat.size()) begin
+          query_current.ended = 1'b1;
+          query_current.end_ns = $realtime;
           query_current = null;
           query_busy = 1'b0;
         end
@@ -826,6 +834,8 @@ module dru_tb;
     logic [31:0] expected_reply;
     logic [7:0]  reply [$];
     bit          sent;
+    realtime     sent_ns;
+    int          hold_at = -1;
     bit          done;
     bit          lost;
     string       what;
@@ -838,6 +848,7 @@ module dru_tb;
   int           ring_index = 0;
   int           ring_gap_percent = 0;
   int           ring_ready_percent = 100;
+  bit           ring_release = 1'b0;
   logic [7:0]   ring_frame [$];
   bit           ring_hold = 1'b0;
   logic [8:0]   ring_held;
@@ -998,6 +1009,7 @@ module dru_tb;
         ring_index++;
         if (ring_index == ring_current.data.size()) begin
           ring_current.sent = 1'b1;
+          ring_current.sent_ns = $realtime;
           ring_current = null;
           ring_busy = 1'b0;
         end
@@ -1010,7 +1022,8 @@ module dru_tb;
           ring_index = 0;
           ring_return_queue.push_back(ring_current);
         end
-        if (ring_busy && !chance(ring_gap_percent)) begin
+        if (ring_busy && !chance(ring_gap_percent)
+            && !(ring_index == ring_current.hold_at && !ring_release)) begin
           ring_in_valid <= 1'b1;
           ring_in_data <= ring_current.data[ring_index];
           ring_in_last <= ring_current.last[ring_index];
@@ -2343,6 +2356,377 @@ module dru_tb;
     audit(1'b0);
   endtask
 
+  // Rewrites of heads slice and slice + 4 in turn, each position with the value it holds
+  function automatic void push_slice_rewrites(input int slice, input int count);
+    for (int index = 0; index < count; index++) begin
+      fill_push(FILL_REWRITE, position(slice + 4 * (index % 2), (index / 128) % 4, (index / 16) % 8,
+                                       (index / 2) % 8), '0);
+    end
+  endfunction
+
+  task automatic wait_fills_taken(input int limit, input string what);
+    longint start;
+    int     queued;
+    int     waited;
+    start = count_fills;
+    queued = fill_queue.size() + int'(fill_tvalid);
+    waited = 0;
+    while ((fill_queue.size() != 0 || fill_tvalid) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == limit) begin
+      fail($sformatf("%s: %0d of %0d fill beats taken in %0d cycles", what, count_fills - start, queued,
+                     limit));
+    end
+  endtask
+
+  // Wait for every query to finish. A core that stops sending results is reset, so
+  // that the next case starts from a working design.
+  task automatic drain_results(input int idle_limit, input string what);
+    longint first;
+    longint seen;
+    longint due;
+    int     idle;
+    first = count_results;
+    seen = count_results;
+    due = 32 * (query_queue.size() + expect_queue.size() + int'(query_busy && query_index == 0))
+          - result_beat;
+    idle = 0;
+    while (query_queue.size() != 0 || query_busy || expect_queue.size() != 0) begin
+      @(posedge clk);
+      if (count_results != seen) begin
+        seen = count_results;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+      if (idle == idle_limit) begin
+        fail($sformatf("%s: %0d of %0d result beats came out, then none in %0d cycles", what,
+                       count_results - first, due, idle_limit));
+        #0.3;
+        pulse_resets(1'b1, 1'b0, RESET_NS);
+        return;
+      end
+    end
+  endtask
+
+  // Fill counts running far past the fence of a query that waits
+  task automatic test_fence_wrap();
+    query_item query;
+    load_window();
+
+    // results held while 200 rewrites go to slice 1
+    result_ready_percent = 0;
+    push_random_queries(10, 1'b0);
+    wait_cycles(2000);
+    if (query_queue.size() == 0) begin
+      fail("bench: the queries ran out before the stall reached the query port");
+    end
+    push_slice_rewrites(1, 200);
+    wait_fills_taken(2000, "results held");
+    result_ready_percent = 100;
+    drain_results(7000, "results held");
+
+    // one query paused after beat 0 while 200 rewrites go to slice 2
+    build_random(core_config[0], 1'b0);
+    query = build_query(49);
+    query.pause_at = 1;
+    query_release = 1'b0;
+    push_query(query);
+    while (!query.started) begin
+      @(posedge clk);
+    end
+    push_slice_rewrites(2, 200);
+    wait_fills_taken(2000, "query paused after beat 0");
+    query_release = 1'b1;
+    drain_results(7000, "query paused after beat 0");
+    audit(1'b0);
+  endtask
+
+  task automatic write_geometry(input logic [127:0] geometry);
+    ring_packet packet;
+    for (int level = 0; level < 4; level++) begin
+      packet = ring_post(1'b1, 1, 8'h10 + level, geometry[32*level +: 32]);
+    end
+    ring_wait(packet);
+  endtask
+
+  // The new geometry may be in force from the edge at which the SYNC's last byte
+  // enters the ring, and is sure to be once BUSY reads 0.
+  task automatic sync_loaded(input ring_packet packet, input logic [127:0] geometry);
+    while (!packet.sent) begin
+      @(posedge clk);
+    end
+    core_config.push_back(geometry);
+    ring_release = 1'b0;
+    ring_wait(packet);
+    wait_idle(1);
+    core_config = '{geometry};
+  endtask
+
+  // A front-end SYNC with its last byte held back
+  function automatic ring_packet post_held_sync();
+    ring_packet packet;
+    packet = ring_post(1'b1, 1, 8'h01, 32'd1);
+    packet.hold_at = 5;
+    ring_release = 1'b0;
+    return packet;
+  endfunction
+
+  // Release the held byte so that it enters the ring within 5 ns of target_ns. It is
+  // offered at the first ring_clk edge after the release and taken at the second.
+  task automatic release_held_sync(input ring_packet packet, input realtime target_ns);
+    while (!(ring_current == packet && ring_index == 5)) begin
+      @(posedge ring_clk);
+    end
+    while ($realtime + 25.0 < target_ns) begin
+      @(posedge ring_clk);
+    end
+    #1.0;
+    ring_release = 1'b1;
+  endtask
+
+  function automatic int cycles_between(input realtime from_ns, input realtime to_ns);
+    return int'((to_ns - from_ns) / clk_cycle_ns);
+  endfunction
+
+  // Geometry changes against the beat 0 that the port takes. Each query is judged
+  // by the geometry in force at the edge that took its beat 0, and the next beat 0
+  // waits at the port throughout.
+  task automatic test_cfg_order();
+    logic [127:0] geometry [2];
+    query_item    anchor;
+    query_item    query;
+    ring_packet   packet;
+    int           current;
+    int           target;
+    longint       taken;
+    int           stalled;
+    int           beat_delays [4] = '{68, 72, 76, 80};
+    int           last_delays [4] = '{64, 68, 72, 76};
+    string        landed;
+    load_window();
+    for (int level = 0; level < 4; level++) begin
+      geometry[0][32*level +: 32] = GEOMETRY_RESET;
+      geometry[1][32*level +: 32] = {8'd1, 8'd0, 8'd12, 8'(5 + level)};
+    end
+    current = 0;
+
+    // Results held behind two queries. The port takes a query that ended on beat 0
+    // and stops a few beats into the next one while the first is made up.
+    result_ready_percent = 0;
+    push_random_queries(2, 1'b0);
+    build_clear();
+    build_reference(16'h3F00, 16'h3F00);
+    push_query(build_query(1));
+    build_random(geometry[current], 1'b0);
+    anchor = build_query(49);
+    push_query(anchor);
+    push_random_queries(1, 1'b0);
+    taken = query_beats;
+    stalled = 0;
+    while (stalled < 200) begin
+      @(posedge clk);
+      stalled = query_beats == taken ? stalled + 1 : 0;
+      taken = query_beats;
+    end
+    $display("with results held, the port stopped after %0d query beats", taken);
+    target = 1 - current;
+    write_geometry(geometry[target]);
+    packet = ring_post(1'b1, 1, 8'h01, 32'd1);
+    while (!packet.sent) begin
+      @(posedge clk);
+    end
+    core_config.push_back(geometry[target]);
+    ring_wait(packet);
+    result_ready_percent = 100;
+    wait_idle(1);
+    core_config = '{geometry[target]};
+    current = target;
+    wait_quiet();
+    landed = "";
+
+    // missing operands still being made up as beat 0 of a full query arrives
+    foreach (beat_delays[step]) begin
+      target = 1 - current;
+      write_geometry(geometry[target]);
+      packet = post_held_sync();
+      build_random(geometry[current], 1'b0);
+      push_query(build_query(19));
+      build_random(geometry[current], 1'b0);
+      push_query(build_query(2));
+      build_random(geometry[current], 1'b0);
+      anchor = build_query(49);
+      push_query(anchor);
+      push_random_queries(1, 1'b0);
+      while (!anchor.started) begin
+        @(posedge clk);
+      end
+      release_held_sync(packet, anchor.start_ns + beat_delays[step] * clk_cycle_ns);
+      sync_loaded(packet, geometry[target]);
+      current = target;
+      wait_quiet();
+      landed = {landed, $sformatf(" %0d", cycles_between(anchor.start_ns, packet.sent_ns))};
+    end
+
+    // two-beat queries, the SYNC after the last beat of the fourth
+    landed = {landed, " cycles after beat 0 of a full query, and"};
+    foreach (last_delays[step]) begin
+      target = 1 - current;
+      write_geometry(geometry[target]);
+      packet = post_held_sync();
+      for (int index = 0; index < 6; index++) begin
+        build_random(geometry[current], 1'b0);
+        query = build_query(2);
+        push_query(query);
+        if (index == 3) begin
+          anchor = query;
+        end
+      end
+      push_random_queries(1, 1'b0);
+      while (!anchor.ended) begin
+        @(posedge clk);
+      end
+      release_held_sync(packet, anchor.end_ns + last_delays[step] * clk_cycle_ns);
+      sync_loaded(packet, geometry[target]);
+      current = target;
+      wait_quiet();
+      landed = {landed, $sformatf(" %0d", cycles_between(anchor.end_ns, packet.sent_ns))};
+    end
+    $display("SYNC entered the ring%s cycles after the last beat of a two-beat query", landed);
+    audit(1'b0);
+  endtask
+
+  // What STATUS[1] of a node counts: fill beats at the port (top), queries
+  // accepted (front end) or the slice's fill beats
+  function automatic longint tally(input int node);
+    case (node)
+      0: return count_fills;
+      1: return count_queries;
+      default: return count_slice_fills[node - 2];
+    endcase
+  endfunction
+
+  // A ring reset delay_ns after the last byte of a SYNC with CLEAR entered the ring.
+  // The clear happens once at the load, which may come as late as 10 cycles after
+  // ring_rst_n falls, or not at all.
+  task automatic ring_reset_after_clear(input int node, input real delay_ns);
+    ring_packet  packet;
+    logic [31:0] status [2];
+    longint      base;
+    longint      posted;
+    longint      entered;
+    longint      floor;
+    longint      total;
+    longint      low;
+    longint      high;
+    realtime     fall_ns;
+    bit          cleared;
+    bit          kept;
+    string       outcome;
+
+    // known start, and for the front end a sticky bit and one query to clear
+    sync(node, 1'b1);
+    wait_idle(node);
+    base = tally(node);
+    if (node == 1) begin
+      build_clear();
+      build_reference(16'h3F00, 16'h3F00);
+      push_query(build_query(1));
+      wait_quiet();
+    end
+
+    // fills at one a cycle from before the SYNC to after the ring reset
+    for (int index = 0; index < 600; index++) begin
+      fill_push(FILL_REWRITE, fill_order(index), '0);
+    end
+    wait_cycles(40);
+    posted = tally(node);
+    packet = ring_post(1'b1, node, 8'h01, 32'd3);
+    while (!packet.sent) begin
+      @(posedge clk);
+    end
+    #0.1;
+    entered = tally(node);
+
+    // Half a nanosecond off the ring_clk edge, so that the reset checks count their
+    // edges without doubt
+    #(packet.sent_ns + delay_ns + 0.5 - $realtime);
+    fall_ns = $realtime;
+    assert_resets(1'b0, 1'b1);
+    wait_cycles(10);
+    #0.1;
+    floor = tally(node);
+    #(fall_ns + RESET_NS - $realtime);
+    release_resets(1'b0, 1'b1);
+    while (fill_queue.size() != 0 || fill_tvalid) begin
+      @(posedge clk);
+    end
+    wait_cycles(50);
+
+    // the ring reset cleared the snapshot and left the core's copy loaded
+    check_state(node, 3'b010);
+    ring_expect(node, 8'h21, 32'd0);
+
+    sync(node, 1'b0);
+    wait_idle(node);
+    ring_read(node, 8'h20, status[0]);
+    ring_read(node, 8'h21, status[1]);
+    total = tally(node);
+
+    // A slice counts beats as it writes them, so its bound starts when the SYNC was
+    // posted, well before the last byte can have reached the slice.
+    case (node)
+      0: begin
+        low = total - floor;
+        high = total - entered;
+      end
+      1: begin
+        low = 0;
+        high = 0;
+      end
+      default: begin
+        low = total - floor;
+        high = total - posted;
+      end
+    endcase
+    cleared = status[1] >= low && status[1] <= high && (node != 1 || status[0][1:0] == 2'b00);
+    kept = status[1] == total - base && (node != 1 || status[0][0]);
+    if (kept) begin
+      outcome = "not cleared";
+    end else if (cleared) begin
+      outcome = "cleared at the load";
+    end else begin
+      outcome = "wrong";
+      fail($sformatf("node %0d, ring reset %0.0f ns after SYNC with CLEAR: STATUS[1] %0d, expected %0d to %0d, or %0d if not cleared",
+                     node, delay_ns, status[1], low, high, total - base));
+    end
+    $display("node %0d, ring reset %0.0f ns after SYNC with CLEAR: STATUS[1] %0d, %s", node, delay_ns,
+             status[1], outcome);
+  endtask
+
+  // Ring reset just after a SYNC with CLEAR, on the top, a slice and the front end
+  task automatic test_ring_reset_clear();
+    int  nodes [3] = '{0, 3, 1};
+    real delays [4] = '{20.0, 50.0, 80.0, 110.0};
+    load_window();
+    foreach (nodes[index]) begin
+      foreach (delays[step]) begin
+        ring_reset_after_clear(nodes[index], delays[step]);
+      end
+    end
+
+    // every node cleared at rest before the audit
+    for (int node = 0; node < 6; node++) begin
+      sync(node, 1'b1);
+      wait_idle(node);
+    end
+    clear_counts();
+    push_random_queries(2, 1'b0);
+    audit(1'b0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -2373,6 +2757,9 @@ module dru_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "fence_wrap": test_fence_wrap();
+      "cfg_order": test_cfg_order();
+      "ring_reset_clear": test_ring_reset_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
