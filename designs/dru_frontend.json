@@ -90,9 +90,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=fence_wrap",
-      "+test=cfg_order",
-      "+test=ring_reset_clear"
+      "+test=ordering"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_frontend"

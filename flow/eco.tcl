@@ -133,12 +133,22 @@ puts "eco: [llength $held_clock] clock-tree cells held"
 # repairs on the routed parasitics: transitions and loads first, then setup to 5 ps (the
 # routed slack that a trial on the front end reached with it), then hold with the margin
 # of every earlier repair (flow/common.mk)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# ECO_REPAIRS picks some of them (design, setup, hold) and ECO_SLEW_MARGIN sets the
+# transition margin, for the slice's transition step ahead of its swaps (flow/flow.mk).
+set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
+if { "design" in $repairs } {
+  repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
+}
 # Pin swaps are left out: on the top's ECO the setup repair reached +1.3 ps and then
 # stopped with GRT-0703 (no routing segment at a pin's position), once two pins had
 # been swapped on routed nets.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -verbose
+if { "setup" in $repairs } {
+  repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
+}
+if { "hold" in $repairs } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -verbose
+}
 eco_figures repaired
 
 foreach inst $held_clock {

@@ -29,8 +29,12 @@ FLOW_PARTITIONS = dru_slice dru_frontend
 
 # stage inputs
 FLOW_COMMON = $(FLOW_ROOT)/flow/common.mk
+# Synthesis reads every RTL file, but a partition's netlist comes from its own hierarchy
+# alone (designs/LEVEL.json), so a file of the top's own logic does not rebuild it.
+FLOW_LEVEL_RTL = $(if $(filter dru_top,$(1)),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)),\
+  $(addprefix $(FLOW_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/designs/$(1).json)))
 FLOW_SYNTH_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/config.mk \
-  $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(wildcard $(FLOW_ROOT)/flow/cells/*.v)
+  $(call FLOW_LEVEL_RTL,$(1)) $(wildcard $(FLOW_ROOT)/flow/cells/*.v)
 FLOW_FLOORPLAN_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/constraints/$(1).func.sdc \
   $(wildcard $(FLOW_ROOT)/flow/$(1)/*.tcl) $(FLOW_ROOT)/flow/scan_swap.tcl $(FLOW_ROOT)/flow/keepout.tcl
 FLOW_PLACE_IN = $(FLOW_COMMON) $(FLOW_ROOT)/flow/$(1)/floorplan.mk $(FLOW_ROOT)/flow/scan_stitch.tcl \
@@ -46,7 +50,8 @@ FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PA
 # A level outside FLOW_ECO_LEVELS only copies its flow finish, so the script is no input of it.
 # A level whose FLOW_ECO_MODE is vt gets flow/eco_vt.tcl instead of flow/eco.tcl.
 FLOW_ECO_VT = $(filter vt,$(FLOW_ECO_MODE_$(1)))
-FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(if $(FLOW_ECO_VT),$(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py,\
+FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(if $(FLOW_ECO_VT),$(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py \
+  $(if $(FLOW_ECO_SLEW_MARGIN_$(1)),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl),\
   $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl)) \
   $(FLOW_ROOT)/constraints/$(1).func.sdc)
 FLOW_VIEWS = $(foreach p,$(FLOW_PARTITIONS),$(addprefix $(call FLOW_RESULTS,$(p))/$(p),.lef _slow.lib _fast.lib _typ.lib) \
@@ -98,6 +103,12 @@ FLOW_ECO_LEVELS = dru_slice dru_top
 FLOW_ECO_MODE_dru_slice = vt
 FLOW_ECO_MODE_dru_top = vt
 FLOW_ECO_HALO_UM_dru_slice = 0.3
+# The slice's swaps come after a transition repair of its own on the routed parasitics
+# (flow/eco.tcl with repair_design alone, to 4% under the limit), which reroutes only the
+# changed cells' nets and their neighbours'. On the slice of commit 55559ea the swaps
+# alone left place8630/A and _36101_/B at 166.8 and 166.2 ps at SS, on an 85 um net that
+# a BUFx5 SL cell drives and that no swap can speed up.
+FLOW_ECO_SLEW_MARGIN_dru_slice = 4
 # ECO_REROUTE = all routes the whole level again from its guides (flow/eco_rounds.tcl).
 FLOW_ECO_REROUTE = all
 # the top's own global-routing adjustments (dru_top/grt_pre.tcl), for the ECO's fresh route
@@ -132,7 +143,7 @@ $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt,halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt$(if $(FLOW_ECO_SLEW_MARGIN_$(1)), slew margin $(FLOW_ECO_SLEW_MARGIN_$(1)) halo $(FLOW_ECO_HALO_UM_$(1))),halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -191,7 +202,19 @@ ifeq ($(filter $(1),$(FLOW_ECO_LEVELS)),)
 else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
 ifneq ($(FLOW_ECO_VT),)
+ifneq ($(FLOW_ECO_SLEW_MARGIN_$(1)),)
+	ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN_$(1)) ECO_REROUTE=changed \
+	  $(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) \
+	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_slew run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
+	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report
+	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc
+	for x in odb spef sdc; do \
+	  cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.$$$$x $(FLOW_BUILD)/results/asap7/$(1)/eco/6_0_slew.$$$$x; done
+	ECO_VT_BASE=$(FLOW_BUILD)/results/asap7/$(1)/eco/6_0_slew \
+	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
+else
 	$(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
+endif
 else
 	$(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) ECO_REROUTE=$(FLOW_ECO_REROUTE) \
 	  $(if $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1)),ECO_LAYER_ADJUSTMENTS="$(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))") \

@@ -30,12 +30,11 @@ module dru_top_query_in (
   localparam int FENCES = 8;
 
   logic [31:0] fill_count;
+  logic [31:0] fill_count_copy;
   logic        skid_reset;
   logic        port_take;
   logic [5:0]  port_index;
-  logic [5:0]  index_next;
   logic        port_dropping;
-  logic        dropping_next;
   logic        port_reference;
   logic        reference_take;
   logic        block_next;
@@ -46,7 +45,6 @@ module dru_top_query_in (
   logic [2:0]  fence_write;
   logic [2:0]  fence_read;
   logic [3:0]  fence_count;
-  logic [3:0]  fence_count_next;
   logic        done;
   logic [31:0] oldest;
 
@@ -66,37 +64,31 @@ module dru_top_query_in (
   assign port_reference = (port_index == 6'd0) & ~port_dropping;
   assign reference_take = port_take & port_reference;
 
-  always_comb begin
-    index_next = port_index;
-    dropping_next = port_dropping;
-    if (port_take) begin
-      if (port_dropping) begin
-        dropping_next = ~query_tlast;
-      end else if (port_index == 6'd48) begin
-        index_next = 6'd0;
-        dropping_next = ~query_tlast;
-      end else if (query_tlast) begin
-        index_next = 6'd0;
-      end else begin
-        index_next = port_index + 6'd1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (core_reset) begin
       port_index <= 6'd0;
       port_dropping <= 1'b0;
-    end else begin
-      port_index <= index_next;
-      port_dropping <= dropping_next;
+    end else if (port_take) begin
+      if (port_dropping) begin
+        port_dropping <= ~query_tlast;
+      end else if (port_index == 6'd48) begin
+        port_index <= 6'd0;
+        port_dropping <= ~query_tlast;
+      end else if (query_tlast) begin
+        port_index <= 6'd0;
+      end else begin
+        port_index <= port_index + 6'd1;
+      end
     end
   end
 
-  // Beat 0 waits at the pins while a transfer is pending or no fence entry is free, with
-  // query_tready low from the skid's ready flop. The front end holds the transfer until
-  // every beat 0 taken here has been framed there.
-  assign block_next = (index_next == 6'd0) & ~dropping_next & (query_hold | fence_count_next[3]);
+  // Beat 0 waits at the pins while a transfer is pending or seven fence entries are taken,
+  // with query_tready low from the skid's ready flop. The front end holds the transfer
+  // until every beat 0 taken here has been framed there. After a beat is taken the next
+  // one is beat 0 exactly when that beat had query_tlast, which keeps the late port inputs
+  // two gates from the ready flop; at most one entry fills a cycle, so seven in use leave
+  // room for the beat 0 taken in the cycle that they are counted.
+  assign block_next = (port_take ? query_tlast : port_reference) & (query_hold | (fence_count >= 4'd7));
 
   assign waiting_next = waiting_count + 4'(reference_take) - 4'(query_started);
 
@@ -110,11 +102,18 @@ module dru_top_query_in (
     end
   end
 
-  // fences of the queries in flight, from beat 0 to the last result beat
+  // Fences of the queries in flight, from beat 0 to the last result beat. They and the
+  // hold below read a copy of the counts one cycle late, which keeps the new loads off
+  // the counters' paths from the fill port. A late copy only holds fills up to a beat
+  // early.
+  always_ff @(posedge clk) begin
+    fill_count_copy <= fill_count;
+  end
+
   for (genvar entry = 0; entry < FENCES; entry++) begin : g_fence
     always_ff @(posedge clk) begin
       if (reference_take & (fence_write == 3'(entry))) begin
-        fence[entry] <= fill_count;
+        fence[entry] <= fill_count_copy;
       end
     end
   end
@@ -133,11 +132,10 @@ module dru_top_query_in (
       if (done) begin
         fence_read <= fence_read + 3'd1;
       end
-      fence_count <= fence_count_next;
+      fence_count <= fence_count + 4'(reference_take) - 4'(done);
     end
   end
 
-  assign fence_count_next = fence_count + 4'(reference_take) - 4'(done);
   assign oldest = fence[fence_read];
 
   // A slice compares its written count with a fence modulo 256 and reads a fence that
@@ -146,7 +144,7 @@ module dru_top_query_in (
   for (genvar slice = 0; slice < 4; slice++) begin : g_fill_hold
     logic [7:0] lead;
 
-    assign lead = fill_count[8*slice +: 8] - oldest[8*slice +: 8];
+    assign lead = fill_count_copy[8*slice +: 8] - oldest[8*slice +: 8];
 
     always_ff @(posedge clk) begin
       if (core_reset) begin

@@ -2755,11 +2755,15 @@ module dru_tb;
       "clamp": test_clamp();
       "config": test_config();
       "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
+      "reset_ring": begin
+        test_reset_ring();
+        test_ring_reset_clear();
+      end
       "reset_both": test_reset_both();
-      "fence_wrap": test_fence_wrap();
-      "cfg_order": test_cfg_order();
-      "ring_reset_clear": test_ring_reset_clear();
+      "ordering": begin
+        test_fence_wrap();
+        test_cfg_order();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
