@@ -367,7 +367,8 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and are synchronized inside. Each
-must be held low for at least 40 ns (four ``ring_clk`` cycles). The internal
+must be held low for at least 40 ns (four ``ring_clk`` cycles), with both
+clocks running. The internal
 resets are released five cycles of their own clock after the pin rises, and
 the ports follow one cycle later: ``fill_tready`` six ``clk`` cycles after
 ``rst_n`` rises and ``ring_in_ready`` six ``ring_clk`` cycles after

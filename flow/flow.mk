@@ -99,15 +99,20 @@ flow-digests:
 # (flow/eco_vt.tcl), which keeps every cell's footprint and every wire, so that the routed
 # parasitics stay those of the flow's finish. On the routed slice of commit 667513a it took
 # setup from -23.1 ps to +5.0 ps at SS with 204 swaps (runs/route_partitions_7.rst).
-FLOW_ECO_LEVELS = dru_slice dru_top
+# The front end of commit 55559ea missed setup by 1.3 ps at SS at its flow's finish
+# (query_data[89] into skid_data[89]), so it gets the swaps as well.
+FLOW_ECO_LEVELS = dru_slice dru_frontend dru_top
 FLOW_ECO_MODE_dru_slice = vt
+FLOW_ECO_MODE_dru_frontend = vt
 FLOW_ECO_MODE_dru_top = vt
 FLOW_ECO_HALO_UM_dru_slice = 0.3
 # The slice's swaps come after a transition repair of its own on the routed parasitics
-# (flow/eco.tcl with repair_design alone, to 4% under the limit), which reroutes only the
-# changed cells' nets and their neighbours'. On the slice of commit 55559ea the swaps
-# alone left place8630/A and _36101_/B at 166.8 and 166.2 ps at SS, on an 85 um net that
-# a BUFx5 SL cell drives and that no swap can speed up.
+# (flow/eco.tcl with repair_design alone, to 4% under the limit), and the whole level is
+# routed again after it. On the slice of commit 55559ea the swaps alone left place8630/A
+# and _36101_/B at 166.8 and 166.2 ps at SS, on an 85 um net that a BUFx5 SL cell drives
+# and that no swap can speed up. The repair put 4 buffers on 2 nets; with only those nets
+# and their neighbours' (0.3 um) routed again, 484 markers stayed after 20 passes along
+# the net's 85 um path and a marker round raised them to 2,758.
 FLOW_ECO_SLEW_MARGIN_dru_slice = 4
 # ECO_REROUTE = all routes the whole level again from its guides (flow/eco_rounds.tcl).
 FLOW_ECO_REROUTE = all
@@ -143,7 +148,7 @@ $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt$(if $(FLOW_ECO_SLEW_MARGIN_$(1)), slew margin $(FLOW_ECO_SLEW_MARGIN_$(1)) halo $(FLOW_ECO_HALO_UM_$(1))),halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt$(if $(FLOW_ECO_SLEW_MARGIN_$(1)), slew margin $(FLOW_ECO_SLEW_MARGIN_$(1)) reroute $(FLOW_ECO_REROUTE)),halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -203,8 +208,7 @@ else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
 ifneq ($(FLOW_ECO_VT),)
 ifneq ($(FLOW_ECO_SLEW_MARGIN_$(1)),)
-	ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN_$(1)) ECO_REROUTE=changed \
-	  $(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) \
+	ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN_$(1)) ECO_REROUTE=$(FLOW_ECO_REROUTE) \
 	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_slew run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report
 	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc

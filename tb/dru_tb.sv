@@ -13,6 +13,16 @@ module dru_tb;
   localparam logic [127:0] CONFIG_RESET = {4{GEOMETRY_RESET}};
   localparam real RESET_NS = 40.0;
 
+  // The port holds a slice's fills once about 224 beats for it have been accepted past
+  // beat 0 of the oldest query in flight. The bench takes 200 to 240 as about 224.
+  localparam int HOLD_LEAST = 200;
+  localparam int HOLD_MOST = 240;
+
+  // BUSY falls within 16 ring_clk cycles of a SYNC passing a core at its safe point. A
+  // STATE read whose header enters the ring this long after the SYNC came back must find
+  // it clear, which leaves 16 cycles of margin for a core still on its way there.
+  localparam real BUSY_LIMIT_NS = 320.0;
+
   // Outputs come from flops with synchronous resets behind a two-flop reset
   // fan-out, so they may still be active for three edges after a reset pin falls.
   localparam int RESET_GRACE = 3;
@@ -306,6 +316,8 @@ module dru_tb;
     bit           operand_seen [8];
     bit           first_seen [8];
     bit           reported;
+    longint       fill_mark [4];
+    bit           lead_reported;
     longint       start_cycle;
     bit           started;
     realtime      start_ns;
@@ -504,6 +516,10 @@ module dru_tb;
   longint count_queries = 0;
   longint count_clamps = 0;
   longint count_slice_fills [4] = '{0, 0, 0, 0};
+
+  // Fill beats accepted per slice since the last core reset, as the port counts them for
+  // the fences
+  longint port_fills [4] = '{0, 0, 0, 0};
   bit     sticky_early = 1'b0;
   bit     sticky_missing = 1'b0;
   bit     sticky_clamped = 1'b0;
@@ -543,6 +559,7 @@ module dru_tb;
   function automatic void query_started(input query_item query);
     int ending;
     predict(query);
+    query.fill_mark = port_fills;
     query.start_cycle = cycle;
     query.started = 1'b1;
     query.start_ns = $realtime;
@@ -742,6 +759,10 @@ module dru_tb;
   longint       fill_first_cycle = -1;
   longint       fill_last_cycle = -1;
 
+  // First fill stall of a hold case, in beats for hold_slice past the oldest beat 0
+  int           hold_slice = -1;
+  longint       hold_first = -1;
+
   function automatic void fill_push(input int kind, input logic [10:0] user, input logic [255:0] data);
     fill_queue.push_back({2'(kind), user, data});
   endfunction
@@ -791,17 +812,37 @@ module dru_tb;
   endfunction
 
   always @(posedge clk) begin
+    query_item oldest;
+    longint    lead;
     if (!rst_n) begin
       if (fill_tvalid) begin
         fill_queue.push_front({2'(FILL_VALUE), fill_offered});
       end
       fill_tvalid <= 1'b0;
     end else begin
+      if (expect_queue.size() != 0) begin
+        oldest = expect_queue[0];
+        if (hold_slice >= 0 && hold_first < 0 && fill_tvalid && !fill_tready) begin
+          hold_first = port_fills[hold_slice] - oldest.fill_mark[hold_slice];
+        end
+      end
       if (fill_tvalid && fill_tready) begin
         window_write(fill_tuser, fill_tdata);
         pending_change[fill_tuser] = 1'b0;
         count_fills++;
         count_slice_fills[fill_tuser[9:8]]++;
+        port_fills[fill_tuser[9:8]]++;
+
+        // fills past the oldest fence
+        if (expect_queue.size() != 0) begin
+          oldest = expect_queue[0];
+          lead = port_fills[fill_tuser[9:8]] - oldest.fill_mark[fill_tuser[9:8]];
+          if (lead > HOLD_MOST && !oldest.lead_reported) begin
+            oldest.lead_reported = 1'b1;
+            fail($sformatf("%0d fill beats for slice %0d taken past beat 0 of query %0d, which is still in flight",
+                           lead, fill_tuser[9:8], oldest.id));
+          end
+        end
         if (fill_first_cycle < 0) begin
           fill_first_cycle = cycle;
         end
@@ -834,7 +875,9 @@ module dru_tb;
     logic [31:0] expected_reply;
     logic [7:0]  reply [$];
     bit          sent;
+    realtime     first_ns;
     realtime     sent_ns;
+    realtime     done_ns;
     int          hold_at = -1;
     bit          done;
     bit          lost;
@@ -965,6 +1008,7 @@ module dru_tb;
     checked_packets++;
     packet.reply = bytes;
     packet.done = 1'b1;
+    packet.done_ns = $realtime;
     if (bytes.size() != packet.data.size()) begin
       fail($sformatf("ring packet (%s) came back with %0d bytes instead of %0d", packet.what,
                      bytes.size(), packet.data.size()));
@@ -1006,6 +1050,9 @@ module dru_tb;
       ring_return_queue.delete();
     end else begin
       if (ring_in_valid && ring_in_ready) begin
+        if (ring_index == 0) begin
+          ring_current.first_ns = $realtime;
+        end
         ring_index++;
         if (ring_index == ring_current.data.size()) begin
           ring_current.sent = 1'b1;
@@ -1193,6 +1240,7 @@ module dru_tb;
         position_users[index] = 0;
       end
       core_config = '{ring_config()};
+      port_fills = '{0, 0, 0, 0};
     end
   endfunction
 
@@ -1254,6 +1302,28 @@ module dru_tb;
     end
     fail($sformatf("node %0d stays BUSY", node));
     finish_test();
+  endtask
+
+  // timed SYNC at rest
+  task automatic sync_timed(input int node, input bit clear);
+    ring_packet  packet;
+    ring_packet  read;
+    logic [31:0] state;
+    packet = ring_post(1'b1, node, 8'h01, {30'd0, clear, 1'b1});
+    ring_wait(packet);
+    forever begin
+      read = ring_post(1'b0, node, 8'h02, '0);
+      ring_wait(read);
+      state = reply_value(read);
+      if (!state[0]) begin
+        return;
+      end
+      if (read.first_ns - packet.done_ns > BUSY_LIMIT_NS) begin
+        fail($sformatf("node %0d still BUSY at a read sent %.0f ns after its SYNC came back", node,
+                       read.first_ns - packet.done_ns));
+        finish_test();
+      end
+    end
   endtask
 
   task automatic wait_loaded();
@@ -1349,14 +1419,9 @@ module dru_tb;
     wait_quiet();
     wait_cycles(100);
     for (int node = 0; node < 6; node++) begin
-      packets.push_back(ring_post(1'b1, node, 8'h01, 32'd1));
-    end
-    ring_wait(packets[5]);
-    for (int node = 0; node < 6; node++) begin
-      wait_idle(node);
+      sync_timed(node, 1'b0);
     end
     core_config = '{ring_config()};
-    packets.delete();
     for (int node = 0; node < 6; node++) begin
       packets.push_back(ring_post_check(node, 8'h02, 32'd2));
       for (int index = 0; index < 4; index++) begin
@@ -1903,7 +1968,23 @@ module dru_tb;
     int           switched;
     int           first_query;
 
+    // First transfer of every node after reset. STATUS reads 0 until then, and
+    // afterwards holds the counts of the window load.
+    for (int node = 0; node < 6; node++) begin
+      for (int index = 0; index < 4; index++) begin
+        void'(ring_post_check(node, 8'h20 + index, 32'd0));
+      end
+    end
     load_window();
+    wait_cycles(100);
+    for (int node = 0; node < 6; node++) begin
+      sync_timed(node, 1'b0);
+      check_state(node, 3'b010);
+      for (int index = 0; index < 4; index++) begin
+        packet = ring_post_check(node, 8'h20 + index, expected_status(node, index));
+      end
+    end
+    ring_wait(packet);
 
     // register map
     for (int node = 0; node < 6; node++) begin
@@ -2364,6 +2445,27 @@ module dru_tb;
     end
   endfunction
 
+  // Rewrites of heads slice and slice + 4, consecutive beats in different macros
+  function automatic void push_spread_rewrites(input int slice, input int count);
+    for (int index = 0; index < count; index++) begin
+      fill_push(FILL_REWRITE, position(slice + 4 * ((index / 128) % 2), 2 * (index % 2),
+                                       2 * ((index / 8) % 4) + (index / 4) % 2,
+                                       2 * ((index / 32) % 4) + (index / 2) % 2), '0);
+    end
+  endfunction
+
+  task automatic wait_started(input query_item query, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!query.started && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!query.started) begin
+      fail($sformatf("%s: beat 0 of query %0d not taken in %0d cycles", what, query.id, limit));
+    end
+  endtask
+
   task automatic wait_fills_taken(input int limit, input string what);
     longint start;
     int     queued;
@@ -2414,6 +2516,12 @@ module dru_tb;
   // Fill counts running far past the fence of a query that waits
   task automatic test_fence_wrap();
     query_item query;
+    query_item oldest;
+    int        slice;
+    int        waited;
+    longint    hold_beats [4] = '{-1, -1, -1, -1};
+    string     what;
+    string     stops;
     load_window();
 
     // results held while 200 rewrites go to slice 1
@@ -2441,6 +2549,112 @@ module dru_tb;
     wait_fills_taken(2000, "query paused after beat 0");
     query_release = 1'b1;
     drain_results(7000, "query paused after beat 0");
+
+    // Results held while 300 rewrites go to one slice. The third query takes its beat 0
+    // after 24 of them, so the hold must count from the oldest beat 0. Both accumulators
+    // of the slice are full before the rewrites start, so their pace need only suit an
+    // idle slice, and three queries a round move the oldest over all eight fence entries.
+    fill_spacing = 8;
+    stops = "";
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      what = $sformatf("hold round %0d, slice %0d", round, slice);
+      result_ready_percent = 0;
+      build_random(core_config[0], 1'b0);
+      oldest = build_query(49);
+      push_query(oldest);
+      push_random_queries(1, 1'b0);
+      build_random(core_config[0], 1'b0);
+      query = build_query(49);
+      query.pause_at = 0;
+      query_release = 1'b0;
+      push_query(query);
+      wait_started(oldest, 2000, what);
+      wait_cycles(600);
+      hold_slice = slice;
+      hold_first = -1;
+      push_spread_rewrites(slice, 300);
+      waited = 0;
+      while (port_fills[slice] - oldest.fill_mark[slice] < 24 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      query_release = 1'b1;
+      waited = 0;
+      while (hold_first < 0 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(300);
+      if (!query.started) begin
+        fail($sformatf("bench: %s: the third query never took its beat 0", what));
+      end
+      if (hold_first < 0) begin
+        fail($sformatf("%s: fills never stopped with results held, %0d beats past the oldest beat 0", what,
+                       port_fills[slice] - oldest.fill_mark[slice]));
+      end else if (hold_first < HOLD_LEAST || hold_first > HOLD_MOST) begin
+        fail($sformatf("%s: fills first stopped %0d beats past the oldest beat 0, expected %0d to %0d", what,
+                       hold_first, HOLD_LEAST, HOLD_MOST));
+      end
+      hold_beats[slice] = hold_first;
+      stops = {stops, $sformatf(" %0d", hold_first)};
+      hold_slice = -1;
+      result_ready_percent = 100;
+      wait_fills_taken(6000, what);
+      drain_results(7000, what);
+    end
+    fill_spacing = 0;
+    $display("with results held, fills first stopped this many beats past the oldest beat 0:%s", stops);
+
+    // Change held at the port. The last beat that the port takes before it stops is a
+    // change at level 0, y 6, x 6 of head slice, which the next query reads in its first
+    // pair. The count starts from a multiple of 256, so that query's fence is 128 or more
+    // modulo 256.
+    for (slice = 0; slice < 4; slice++) begin
+      what = $sformatf("change held at the port, slice %0d", slice);
+      if (hold_beats[slice] < HOLD_LEAST || hold_beats[slice] > HOLD_MOST) begin
+        continue;
+      end
+      push_spread_rewrites(slice, int'((256 - port_fills[slice] % 256) % 256));
+      wait_fills_taken(4000, what);
+      result_ready_percent = 0;
+      build_clear();
+      build_reference(16'h3F00, 16'h3F00);
+      for (int head = 0; head < 8; head++) begin
+        for (int index = 0; index < 16; index++) begin
+          build_logit(head, index, source.mild_logit());
+        end
+      end
+      oldest = build_query(49);
+      push_query(oldest);
+      wait_started(oldest, 2000, what);
+      wait_cycles(600);
+      fill_spacing = 8;
+      push_spread_rewrites(slice, int'(hold_beats[slice]) - 1);
+      fill_push(FILL_VALUE, position(slice, 0, 6, 6), source.features());
+      wait_fills_taken(4000, what);
+      fill_spacing = 0;
+      build_clear();
+      for (int head = 0; head < 8; head++) begin
+        for (int sample = 0; sample < 16; sample++) begin
+          if (head == slice && sample < 4) begin
+            build_offset(head, sample, bf16_from_fixed(256 * 6 + 128 + 3 * sample, 8), 16'h40D0);
+          end else begin
+            build_offset(head, sample, bf16_from_fixed(128 + 100 * sample, 8), 16'h3F00);
+          end
+          build_logit(head, sample, source.mild_logit());
+        end
+      end
+      query = build_query(49);
+      push_query(query);
+      wait_started(query, 2000, what);
+      if (query.fill_mark[slice] % 256 < 128) begin
+        fail($sformatf("bench: %s: fence %0d modulo 256 is below 128", what, query.fill_mark[slice] % 256));
+      end
+      wait_cycles(400);
+      result_ready_percent = 100;
+      drain_results(7000, what);
+    end
     audit(1'b0);
   endtask
 
