@@ -50,8 +50,8 @@ early: ci-place synth-dru_frontend ci-synth-top
 	$(SIGNOFF) run signoff/dru_frontend.toml --early $(call FLOW_RESULTS,dru_frontend)/1_2_yosys.v
 	$(SIGNOFF) run signoff/dru_top.toml --early $(CI_TOP)/dru_top.v -D views=build/flow_ci_top/none
 
-# The README's picture, a reduced copy of the top's placement picture
-runs/img/dru_top_place_small.png: runs/img/dru_top_place.png
+# The README's picture, a reduced copy of the top's routed picture (make image-dru_top)
+runs/img/dru_top_route_small.png: runs/img/dru_top_route.png
 	convert $< -resize 800x $@
 
 # Whole sign-off of each level from its routed layout after the sign-off ECO, recorded in

@@ -275,8 +275,16 @@ abstract-$(1): $(FLOW_STAMPS)/$(1)/abstract.done
 endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call FLOW_ABSTRACT_RULES,$(level))))
 
+# the routed layout's picture of each level, committed in runs/img
+.PHONY: $(addprefix image-,$(FLOW_LEVELS))
+$(addprefix image-,$(FLOW_LEVELS)): image-%: $(FLOW_STAMPS)/%/eco.done
+	mkdir -p $(FLOW_ROOT)/runs/img
+	IMAGE_ODB=$(call FLOW_RESULTS,$*)/6_final.odb IMAGE_PNG=$(FLOW_ROOT)/runs/img/$*_route.png \
+	  xvfb-run -a $(OPENROAD) -no_init -exit $(FLOW_ROOT)/flow/image.tcl
+
 # the slice to global placement, then the checks that must hold at every landing: macros,
-# supplies and the SDC, the scan chains, and the floorplan targets
+# supplies and the SDC, the scan chains, and, on its legalized placement (a global
+# placement leaves cells in the keep-outs), the floorplan targets
 .PHONY: ci-place check-cases
 ci-place: $(FLOW_STAMPS)/dru_slice/floorplan.done
 	$(call ORFS,dru_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -284,7 +292,8 @@ ci-place: $(FLOW_STAMPS)/dru_slice/floorplan.done
 	  $(call ORFS,dru_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_checks.tcl
 	CHECK_ODB=$(call FLOW_RESULTS,dru_slice)/3_3_place_gp.odb CHECK_CHAINS=$(call FLOW_RESULTS,dru_slice)/scan_chains.txt \
 	  $(call ORFS,dru_slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_chains.tcl
-	CHECK_ROOT=$(FLOW_ROOT) CHECK_ODB=$(call FLOW_RESULTS,dru_slice)/3_3_place_gp.odb \
+	$(call ORFS,dru_slice) do-3_4_place_resized do-3_5_place_dp
+	CHECK_ROOT=$(FLOW_ROOT) CHECK_ODB=$(call FLOW_RESULTS,dru_slice)/3_5_place_dp.odb \
 	  $(call ORFS,dru_slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # the floorplan, SLVT and feed-point checks, each shown failing on a spoiled input
