@@ -106,14 +106,14 @@ FLOW_ECO_MODE_dru_slice = vt
 FLOW_ECO_MODE_dru_frontend = vt
 FLOW_ECO_MODE_dru_top = vt
 FLOW_ECO_HALO_UM_dru_slice = 0.3
-# The slice's swaps come after a transition repair of its own on the routed parasitics
-# (flow/eco.tcl with repair_design alone, to 4% under the limit), and the whole level is
-# routed again after it. On the slice of commit 55559ea the swaps alone left place8630/A
-# and _36101_/B at 166.8 and 166.2 ps at SS, on an 85 um net that a BUFx5 SL cell drives
-# and that no swap can speed up. The repair put 4 buffers on 2 nets; with only those nets
-# and their neighbours' (0.3 um) routed again, 484 markers stayed after 20 passes along
-# the net's 85 um path and a marker round raised them to 2,758.
-FLOW_ECO_SLEW_MARGIN_dru_slice = 4
+# FLOW_ECO_SLEW_MARGIN_LEVEL (%) puts a transition repair of its own on the routed
+# parasitics (flow/eco.tcl with repair_design alone) ahead of a level's swaps, and routes
+# the whole level again after it. It is set for no level: on the slice of commit 55559ea
+# the swaps alone left place8630/A and _36101_/B at 166.8 and 166.2 ps at SS, on an 85 um
+# net that a BUFx5 SL cell drives and that no swap can speed up; the repair at 4% put 4
+# buffers on 2 nets, but with only those nets and their neighbours' routed again 484
+# markers stayed after 20 passes, and with the whole level routed again 19 pins came out
+# over the limit, up to 186.6 ps (runs/route_partitions_12.rst).
 # ECO_REROUTE = all routes the whole level again from its guides (flow/eco_rounds.tcl).
 FLOW_ECO_REROUTE = all
 # the top's own global-routing adjustments (dru_top/grt_pre.tcl), for the ECO's fresh route
