@@ -105,6 +105,10 @@ FLOW_ECO_LEVELS = dru_slice dru_frontend dru_top
 FLOW_ECO_MODE_dru_slice = vt
 FLOW_ECO_MODE_dru_frontend = vt
 FLOW_ECO_MODE_dru_top = vt
+# The swaps' hold step aims this many ps over hold (2 by default, flow/eco_vt.tcl). On the
+# top of commit b7069cf they read +1.96 ps at FF on the flow's extraction, where sign-off
+# read -3.66 ps on fill_tdata[249] into u_fill_router.u_skid.out_data[249] (4 endpoints).
+FLOW_ECO_VT_HOLD_MARGIN_dru_top = 8
 FLOW_ECO_HALO_UM_dru_slice = 0.3
 # FLOW_ECO_SLEW_MARGIN_LEVEL (%) puts a transition repair of its own on the routed
 # parasitics (flow/eco.tcl with repair_design alone) ahead of a level's swaps, and routes
@@ -148,7 +152,7 @@ $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt$(if $(FLOW_ECO_SLEW_MARGIN_$(1)), slew margin $(FLOW_ECO_SLEW_MARGIN_$(1)) reroute $(FLOW_ECO_REROUTE)),halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt$(if $(FLOW_ECO_VT_HOLD_MARGIN_$(1)), hold margin $(FLOW_ECO_VT_HOLD_MARGIN_$(1)))$(if $(FLOW_ECO_SLEW_MARGIN_$(1)), slew margin $(FLOW_ECO_SLEW_MARGIN_$(1)) reroute $(FLOW_ECO_REROUTE)),halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -217,7 +221,8 @@ ifneq ($(FLOW_ECO_SLEW_MARGIN_$(1)),)
 	ECO_VT_BASE=$(FLOW_BUILD)/results/asap7/$(1)/eco/6_0_slew \
 	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
 else
-	$(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
+	$(if $(FLOW_ECO_VT_HOLD_MARGIN_$(1)),ECO_VT_HOLD_MARGIN=$(FLOW_ECO_VT_HOLD_MARGIN_$(1))) \
+	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
 endif
 else
 	$(if $(FLOW_ECO_HALO_UM_$(1)),ECO_HALO_UM=$(FLOW_ECO_HALO_UM_$(1))) ECO_REROUTE=$(FLOW_ECO_REROUTE) \

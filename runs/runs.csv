@@ -89,3 +89,11 @@ b0_dru_slice_10,dru_slice,fourth B0 try: first round (sizing first; no hold bran
 b0_dru_slice_11,dru_slice,fifth B0 try: first round of 06cd06b + second round (2 splits; 6 hold buffers; no sizing) routed clean; signoff setup/hold figures,0.96,0.0,3.97,0,0,6690.7,n/a,f88f7e3
 b0_dru_slice_11s,dru_slice,signoff of the fifth B0 try: SIGNOFF OPEN dru_slice-b0 (28 passed; electrical open on 4 frozen clock pins under a tool: row),0.96,n/a,3.97,0,0,6690.7,n/a,f88f7e3
 b0_dru_top_13f,dru_top,B0 first round on run 13 with the partitions final B0 views: 285 added; whole reroute held 2 markers pass 17-24; 4 after marker round 1; 12 in round 2 (stopped as not converging),n/a,n/a,n/a,0,12,n/a,n/a,88bcf39
+grt_dru_slice_12,dru_slice,global routing on the RTL of 55559ea,-1.55,n/a,11.01,0,n/a,n/a,n/a,55559ea
+grt_dru_frontend_12,dru_frontend,global routing on the RTL of 55559ea,-0.82,n/a,11.00,0,n/a,n/a,n/a,55559ea
+route_dru_frontend_12,dru_frontend,flow finish + swaps (11 cells); SIGNOFF PASS dru_frontend,5.51,0.0,7.82,0,0,6168.5,35159,b7069cf
+route_dru_slice_12,dru_slice,flow finish + swaps (12 cells); SIGNOFF OPEN dru_slice (electrical: 2 pins at 166.8 ps),5.92,0.0,3.40,0,0,6498.8,39724,b7069cf
+eco_dru_slice_12h,dru_slice,transition step (4 buffers) with changed nets and neighbours rerouted: 484 markers after 20 passes and 2758 after a marker round; stopped,n/a,n/a,n/a,0,2758,n/a,n/a,1789d99
+eco_dru_slice_12a,dru_slice,transition step with the whole level rerouted + swaps: 19 pins over (up to 186.6 ps); not kept,5.13,n/a,6.43,0,0,n/a,n/a,323ace8
+grt_dru_top_12a,dru_top,global routing at 55559ea: fence store's loads on the fill counters; stopped,-45.06,-1197.4,11.02,0,n/a,n/a,n/a,55559ea
+grt_dru_top_12,dru_top,global routing at b7069cf,24.04,n/a,11.01,0,n/a,n/a,n/a,b7069cf
