@@ -2920,7 +2920,107 @@ module dru_tb;
              status[1], outcome);
   endtask
 
-  // Ring reset just after a SYNC with CLEAR, on the top, a slice and the front end
+  // A ring reset delay_ns after a SYNC with CLEAR to a slice, with fills only from 12
+  // cycles after ring_rst_n falls. A load that late is ruled out, so every beat must be
+  // counted whether or not the CLEAR was done.
+  task automatic ring_reset_before_fills(input int node, input real delay_ns);
+    ring_packet  packet;
+    logic [31:0] status;
+    realtime     fall_ns;
+
+    sync(node, 1'b1);
+    wait_idle(node);
+    packet = ring_post(1'b1, node, 8'h01, 32'd3);
+    while (!packet.sent) begin
+      @(posedge clk);
+    end
+    #(packet.sent_ns + delay_ns + 0.5 - $realtime);
+    fall_ns = $realtime;
+    assert_resets(1'b0, 1'b1);
+    wait_cycles(12);
+    push_spread_rewrites(node - 2, 200);
+    #(fall_ns + RESET_NS - $realtime);
+    release_resets(1'b0, 1'b1);
+    while (fill_queue.size() != 0 || fill_tvalid) begin
+      @(posedge clk);
+    end
+    wait_cycles(50);
+
+    sync(node, 1'b0);
+    wait_idle(node);
+    ring_read(node, 8'h21, status);
+    if (status != 32'd200) begin
+      fail($sformatf("node %0d, ring reset %0.0f ns after SYNC with CLEAR: STATUS[1] %0d for the 200 fills after it",
+                     node, delay_ns, status));
+    end
+  endtask
+
+  // A SYNC with CLEAR under load. The snapshot it takes and the count after it must add
+  // up to every event since the last clear at rest, whenever the load came.
+  task automatic clear_under_load(input int node);
+    logic [31:0] base [4];
+    logic [31:0] at_clear [4];
+    logic [31:0] at_rest [4];
+    logic [31:0] expected;
+    int          counters [3];
+    int          busiest;
+
+    case (node)
+      0: counters = '{0, 1, 2};
+      1: counters = '{1, 2, 3};
+      default: counters = '{0, 1, 3};
+    endcase
+    busiest = node == 1 ? 3 : 1;
+
+    // known start
+    wait_quiet();
+    wait_cycles(100);
+    sync(node, 1'b1);
+    wait_idle(node);
+    for (int index = 0; index < 4; index++) begin
+      base[index] = expected_status(node, index);
+    end
+
+    // queries back to back and fills at full rate across the load
+    push_random_queries(5, 1'b0);
+    if (node >= 2) begin
+      push_spread_rewrites(node - 2, 500);
+    end else begin
+      for (int index = 0; index < 500; index++) begin
+        fill_push(FILL_REWRITE, fill_order(index), '0);
+      end
+    end
+    wait_cycles(60);
+    sync(node, 1'b1);
+    wait_idle(node);
+    for (int index = 0; index < 4; index++) begin
+      ring_read(node, 8'h20 + index, at_clear[index]);
+    end
+
+    wait_quiet();
+    wait_cycles(100);
+    sync(node, 1'b0);
+    wait_idle(node);
+    for (int index = 0; index < 4; index++) begin
+      ring_read(node, 8'h20 + index, at_rest[index]);
+    end
+
+    foreach (counters[entry]) begin
+      expected = expected_status(node, counters[entry]) - base[counters[entry]];
+      if (at_clear[counters[entry]] + at_rest[counters[entry]] != expected) begin
+        fail($sformatf("node %0d STATUS[%0d] %0d at a CLEAR under load and %0d after it, expected %0d in all",
+                       node, counters[entry], at_clear[counters[entry]], at_rest[counters[entry]], expected));
+      end
+    end
+    if (at_clear[busiest] == 0 || at_rest[busiest] == 0) begin
+      fail($sformatf("bench: the CLEAR to node %0d missed the traffic", node));
+    end
+    $display("node %0d, CLEAR under load: STATUS[%0d] %0d before and %0d after", node, busiest,
+             at_clear[busiest], at_rest[busiest]);
+  endtask
+
+  // Ring reset just after a SYNC with CLEAR, on the top, a slice and the front end, and a
+  // SYNC with CLEAR under load on each
   task automatic test_ring_reset_clear();
     int  nodes [3] = '{0, 3, 1};
     real delays [4] = '{20.0, 50.0, 80.0, 110.0};
@@ -2929,6 +3029,12 @@ module dru_tb;
       foreach (delays[step]) begin
         ring_reset_after_clear(nodes[index], delays[step]);
       end
+    end
+    for (int delay = 60; delay <= 110; delay += 10) begin
+      ring_reset_before_fills(3, delay);
+    end
+    foreach (nodes[index]) begin
+      clear_under_load(nodes[index]);
     end
 
     // every node cleared at rest before the audit
