@@ -301,15 +301,15 @@ top straps. The figures of the layouts of record:
    * - ``dru_frontend``
      - 0.24%
      - 1%
-     - ``runs/route_partitions_5.rst``
-   * - ``dru_slice`` (run 7)
-     - 0.48%
+     - ``runs/route_partitions_12.rst``
+   * - ``dru_slice``
+     - 0.51%
      - 1%
-     - ``runs/route_partitions_7.rst``
-   * - ``dru_top`` (run 13)
-     - 1.45% on VDD, 1.51% on VSS
+     - ``runs/route_partitions_12.rst``
+   * - ``dru_top``
+     - 1.51%
      - 2%
-     - ``runs/route_dru_top_9.rst``
+     - ``runs/route_dru_top_12.rst``
 
 SRAM model
 ----------
@@ -341,16 +341,11 @@ the slice's and the top's hold the clocks' data paths to it, since their frozen 
 pins at up to 131.4 ps (slice run 7, at FF) and 140.8 ps (top run 13, the ring clock's
 leaf inputs, at SS), which meet A0's 160 ps (``eco/README.rst``).
 
-The front end's B0 is signed off: ``SIGNOFF PASS dru_frontend-b0``, setup +6.6 ps at SS
-and hold +3.8 ps at FF with the B0 uncertainty, 502 cells added (1.42%), largest move
-0.918 um (``runs/route_partitions_10.rst``). The slice's B0 (fifth try on slice run 7,
-commit f88f7e3, ``runs/route_partitions_11.rst``) reads ``SIGNOFF OPEN dru_slice-b0``:
-setup +0.96 ps at SS and hold +3.97 ps at FF with the B0 uncertainty, 545 cells added
-(1.34%), largest move 0.810 um; its one open check is electrical, where the sign-off
-command holds four pins of the frozen clock tree (at most 129.0 ps, within A0's 160 ps)
-to the data-path limit (a ``tool:`` row in ``signoff/pending``; ``make b0-slew-dru_slice``
-reads data pins at most 118.4 ps). The top's B0, on the partitions' B0 views, is not
-signed off (``signoff/pending``).
+B0 has not yet been built on the A0 layouts of commit 55559ea, so no B0 view is of
+record. The B0 results before that commit (``SIGNOFF PASS dru_frontend-b0`` of the B0
+scripts of commit 06cd06b and ``SIGNOFF OPEN dru_slice-b0`` of commit f88f7e3,
+``runs/route_partitions_10.rst`` and ``runs/route_partitions_11.rst``) rest on layouts
+that the RTL has since left.
 
 Scan
 ----
@@ -404,33 +399,23 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
      - verdict
      - layout and record
    * - ``dru_slice``
-     - SIGNOFF PASS
-     - slice run 7, flow files of commit 7083fa2 (``runs/route_partitions_7.rst``):
-       setup +1.68 ps at SS, hold +3.93 ps at FF, no pin over 160 ps, IR 0.48%
+     - SIGNOFF OPEN
+     - commit 97f9fa8 (``runs/route_partitions_12.rst``): setup +5.9 ps at SS, hold
+       +3.4 ps at FF, IR 0.51%; electrical open on two pins at 166.8 and 166.2 ps at SS
+       on one 85 um net (``dru_slice:electrical``)
    * - ``dru_frontend``
      - SIGNOFF PASS
-     - commit 667513a (``runs/route_partitions_5.rst``)
+     - commit 97f9fa8 (``runs/route_partitions_12.rst``): setup +5.5 ps at SS, hold
+       +7.8 ps at FF, IR 0.24%
    * - ``dru_top``
-     - SIGNOFF PASS
-     - run 13 on the two partitions above, flow files of commit ee8b0b8
-       (``runs/route_dru_top_9.rst``): setup +8.1 ps at SS, hold +1.5 ps at FF, no pin
-       over 160 ps, port skew 23.7 ps, IR 1.45% and 1.51% at the parent's feed points
-   * - ``dru_frontend-b0``
-     - SIGNOFF PASS
-     - the front end's B0 with the B0 scripts of commit 06cd06b
-       (``runs/route_partitions_10.rst``)
-   * - ``dru_slice-b0``
-     - SIGNOFF OPEN
-     - fifth try on slice run 7, commit f88f7e3 (``runs/route_partitions_11.rst``): 28
-       checks pass; electrical open on four pins of the frozen clock tree (at most
-       129.0 ps) held to the data-path limit, a ``tool:`` row; data pins at most
-       118.4 ps by ``scripts/b0_slew.tcl``
-   * - ``dru_top-b0``
-     - not signed off
-     - on top run 13 with the partitions' final B0 views the first round added 285 cells
-       and its route kept 2 to 12 markers in one place in the channel between the slices and was stopped
-       (``runs/route_dru_top_11.rst``); no second round, no sign-off run
+     - SIGNOFF FAIL
+     - commit 97f9fa8 on the two partitions above (``runs/route_dru_top_12.rst``): setup +22.1 ps at SS, hold
+       +1.6 ps at FF, IR 1.51% at the parent's feed points; clocks fails on 3 clock pins at up
+       to 62.5 ps at TT (``dru_top:clocks``, listed after the run)
+   * - B0 of every level
+     - not built
+     - see above
 
-Our own flat timing of run 13 (``make flat-timing``, budgets counted from the top's own
-reference pins) meets setup and hold in both modes at SS, TT and FF: func setup +3.2 ps
-at SS, hold +4.8 ps at FF.
+Our own flat timing (``make flat-timing``, budgets counted from the top's own reference
+pins) on these layouts: it meets setup and hold in both modes at SS, TT and FF, with func setup +5.9 ps at SS and
+hold +2.1 ps at FF.

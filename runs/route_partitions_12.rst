@@ -65,3 +65,28 @@ step stays in ``flow/eco.tcl`` and ``flow/flow.mk`` (``FLOW_ECO_SLEW_MARGIN_LEVE
 ``ECO_REPAIRS``), set for no level. The two routes that it gave are what a larger driver
 or buffers on that 85 um net cost here: the net crosses the fill engine's dense region
 between x = 8 and 50 um, where its new wires met 241 shorts against held wires.
+
+Sign-off
+--------
+
+Whole ``signoff run`` of each partition (``make signoff-LEVEL``, layouts that ``make``
+builds at commit 97f9fa8)::
+
+   SIGNOFF PASS dru_frontend: 27 passed
+   SIGNOFF OPEN dru_slice (not signed off): 27 passed; open: electrical
+
+::
+
+   figure                        front end     slice
+   setup at SS                   +5.5 ps       +5.9 ps
+   hold at FF                    +7.8 ps       +3.4 ps
+   port skew, clock-pin slew     19.3, 30.9 ps 11.4, 30.7 ps
+   IR drop                       0.24%         0.51%
+   cells after synthesis         31,105        34,557
+   SLVT share                    9.7%          5.7%
+   utilization at placement      59.3%         55.7%
+   scan shift, chains            PASS          PASS
+   SRAM clock lead at FF, SS                   59.3 ps, 133.1 ps
+
+The slice's first whole run, before the bench met the bound on its runs, also failed the
+design check (14 runs against 12); the run above is the one after that change.

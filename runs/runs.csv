@@ -97,3 +97,4 @@ eco_dru_slice_12h,dru_slice,transition step (4 buffers) with changed nets and ne
 eco_dru_slice_12a,dru_slice,transition step with the whole level rerouted + swaps: 19 pins over (up to 186.6 ps); not kept,5.13,n/a,6.43,0,0,n/a,n/a,323ace8
 grt_dru_top_12a,dru_top,global routing at 55559ea: fence store's loads on the fill counters; stopped,-45.06,-1197.4,11.02,0,n/a,n/a,n/a,55559ea
 grt_dru_top_12,dru_top,global routing at b7069cf,24.04,n/a,11.01,0,n/a,n/a,n/a,b7069cf
+route_dru_top_12,dru_top,route + swaps at an 8 ps hold margin (29 cells); SIGNOFF FAIL dru_top (clocks: 3 clock pins at 62.5 ps at TT),22.08,0.0,1.58,0,0,n/a,16173,97f9fa8
