@@ -228,5 +228,73 @@ if { [info commands ::clock_tree_synthesis_unwrapped] == "" } {
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
     utl::info FLW 753 "$moved delay buffers of the tree builder placed onto the cells that they drive."
+    ::clock_leaf_reach
   }
+}
+
+# A leaf's sinks farther than 45 um (Manhattan) from its buffer move to a buffer of their
+# own at their centre, fed from the leaf buffer's own input net. On the top of
+# route_dru_top_12 the tree builder hung three registers at x = 259 to
+# 274 um on the spine's leaf buffer at x = 365.7 um, 108 um away, although the clustering
+# allows 20 um across (CTS_ARGS); their clock pins read 61.0 to 62.5 ps at TT, over the
+# specification's 60 ps (runs/route_dru_top_12.rst). No other leaf reached past 40 um.
+proc ::clock_leaf_reach { } {
+  set reach_um 45
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set added 0
+  foreach net [$block getNets] {
+    if { ![string match clknet_leaf_* [$net getName]] } {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { abs($x - $dx) + abs($y - $dy) > $reach } {
+        lappend far $iterm
+        incr sx $x
+        incr sy $y
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set name "clkbuf_reach_$added"
+    set inst [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block "clknet_reach_$added"]
+    $new_net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $new_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    set cx [expr { $sx / [llength $far] }]
+    set cy [expr { $sy / [llength $far] }]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    utl::info FLW 754 [format "%s: %d sinks of %s beyond %.0f um, on %s at (%.1f, %.1f)" $name \
+      [llength $far] [$net getName] $reach_um [$master getName] \
+      [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    incr added
+  }
+  global_connect
+  utl::info FLW 755 "$added leaf buffers added for sinks beyond the leaf reach."
 }

@@ -133,12 +133,86 @@ puts "eco: [llength $held_clock] clock-tree cells held"
 # repairs on the routed parasitics: transitions and loads first, then setup to 5 ps (the
 # routed slack that a trial on the front end reached with it), then hold with the margin
 # of every earlier repair (flow/common.mk)
-# ECO_REPAIRS picks some of them (design, setup, hold) and ECO_SLEW_MARGIN sets the
-# transition margin, for the slice's transition step ahead of its swaps (flow/flow.mk).
+# ECO_REPAIRS picks some of them (design, split, setup, hold) and ECO_SLEW_MARGIN sets the
+# transition margin, for a level's step ahead of its swaps (FLOW_ECO_PRE, flow/flow.mk).
 set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "design setup hold"}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
 if { "design" in $repairs } {
   repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
+}
+# split: a buffer halfway along each long net that has an input pin over ECO_SPLIT_SLEW
+# (ps, on the routed parasitics) at ECO_SPLIT_MIN_UM or more from its driver. It drives the
+# loads beyond half the farthest one's distance and stands halfway to their centre, of the
+# driver's own master if that is a buffer. Only these nets are routed again (ECO_HALO_UM = 0
+# and ECO_REROUTE other than all, flow/flow.mk).
+if { "split" in $repairs } {
+  # slews read in the libraries' unit, ps
+  set split_slew $::env(ECO_SPLIT_SLEW)
+  set split_min [ord::microns_to_dbu $::env(ECO_SPLIT_MIN_UM)]
+  set split_nets {}
+  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $split_slew } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 || [get_ports -quiet -of_objects $net] ne "" } {
+      continue
+    }
+    # clock nets and held nets keep their wires
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch] } {
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    if { abs($px - $dx) + abs($py - $dy) >= $split_min } {
+      dict set split_nets [get_full_name $net] $driver
+    }
+  }
+  set split 0
+  dict for {net_name driver} $split_nets {
+    set db_driver [sta::sta_to_db_pin $driver]
+    lassign [$db_driver getAvgXY] found dx dy
+    set loads {}
+    set far 0
+    foreach iterm [[$db_driver getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr { abs($x - $dx) + abs($y - $dy) }]
+        lappend loads [list $iterm $x $y $distance]
+        set far [expr { max($far, $distance) }]
+      }
+    }
+    set moved {}
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign $load iterm x y distance
+      if { $distance > $far / 2 } {
+        lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        incr sx $x
+        incr sy $y
+      }
+    }
+    set n [llength $moved]
+    set bx [expr { ($dx + $sx / $n) / 2 }]
+    set by [expr { ($dy + $sy / $n) / 2 }]
+    set master [[[$db_driver getInst] getMaster] getName]
+    if { ![string match BUF* $master] } {
+      set master BUFx4_ASAP7_75t_SL
+    }
+    set before [get_property [get_pins [lindex $moved 0]] slew_max]
+    insert_buffer -buffer_cell $master -load_pins [get_pins $moved] \
+      -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+    utl::info FLW 795 [format "eco: split %s (%s) with %s at (%.2f, %.2f) um before %d loads, %s %.1f ps" \
+      $net_name [get_full_name $driver] $master [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] \
+      $n [lindex $moved 0] $before]
+    incr split
+  }
+  utl::info FLW 796 "eco: $split nets split"
 }
 # Pin swaps are left out: on the top's ECO the setup repair reached +1.3 ps and then
 # stopped with GRT-0703 (no routing segment at a pin's position), once two pins had
@@ -249,7 +323,8 @@ if { $reroute_all } {
     }
   }
   set neighbours 0
-  dict for {name inst} $changed {
+  # ECO_HALO_UM = 0 takes no neighbour in, not even an abutting one
+  dict for {name inst} [expr {$halo > 0 ? $changed : {}}] {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $halo}]
     set y0 [expr {[$box yMin] - $halo}]

@@ -51,7 +51,7 @@ FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PA
 # A level whose FLOW_ECO_MODE is vt gets flow/eco_vt.tcl instead of flow/eco.tcl.
 FLOW_ECO_VT = $(filter vt,$(FLOW_ECO_MODE_$(1)))
 FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(if $(FLOW_ECO_VT),$(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py \
-  $(if $(FLOW_ECO_SLEW_MARGIN_$(1)),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl),\
+  $(if $(call FLOW_ECO_PRE,$(1)),$(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl),\
   $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl)) \
   $(FLOW_ROOT)/constraints/$(1).func.sdc)
 FLOW_VIEWS = $(foreach p,$(FLOW_PARTITIONS),$(addprefix $(call FLOW_RESULTS,$(p))/$(p),.lef _slow.lib _fast.lib _typ.lib) \
@@ -120,6 +120,20 @@ FLOW_ECO_HALO_UM_dru_slice = 0.3
 # over the limit, up to 186.6 ps (runs/route_partitions_12.rst).
 # ECO_REROUTE = all routes the whole level again from its guides (flow/eco_rounds.tcl).
 FLOW_ECO_REROUTE = all
+# FLOW_ECO_SPLIT_SLEW_LEVEL (ps) puts a split step of its own ahead of a level's swaps
+# (flow/eco.tcl with ECO_REPAIRS = split): each net with an input pin over that transition
+# on the routed parasitics, FLOW_ECO_SPLIT_MIN_UM_LEVEL or more from its driver, gets a
+# buffer halfway to its far loads, and only the nets of the new buffers are routed again.
+# On the slice the swaps alone left net8629's far loads at 166.8 ps at SS (above).
+# It is set for no level: on the slice of commit 55559ea it split net8629 alone, but its two
+# nets, routed with every other net held, kept 34 shorts through 17 passes against the held
+# wires of the fill engine's region and the SRAM clock row, and a marker round raised them
+# to 357 (runs/route_partitions_13.rst). The slice bounds its wires at global routing
+# instead (FLOW_MAX_WIRE_UM, below).
+# the settings of a level's step ahead of its swaps, if it has one
+FLOW_ECO_PRE = $(strip $(if $(FLOW_ECO_SLEW_MARGIN_$(1)),ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN_$(1)) ECO_REROUTE=$(FLOW_ECO_REROUTE),\
+  $(if $(FLOW_ECO_SPLIT_SLEW_$(1)),ECO_REPAIRS=split ECO_SPLIT_SLEW=$(FLOW_ECO_SPLIT_SLEW_$(1)) \
+  ECO_SPLIT_MIN_UM=$(FLOW_ECO_SPLIT_MIN_UM_$(1)) ECO_HALO_UM=0 ECO_REROUTE=nets)))
 # the top's own global-routing adjustments (dru_top/grt_pre.tcl), for the ECO's fresh route
 FLOW_ECO_LAYER_ADJUSTMENTS_dru_top = M6 0 M7 0
 
@@ -135,6 +149,10 @@ FLOW_ECO_LAYER_ADJUSTMENTS_dru_top = M6 0 M7 0
 FLOW_HOLD_BRANCH_PS_dru_slice = 11
 FLOW_HOLD_BRANCH_PS_dru_top = 20
 
+# A level's longest wire after global routing, in um (flow/grt_post.tcl): the slice's 85 um
+# net8629 met its transitions on the global routes' estimate and read 166.8 ps routed at SS.
+FLOW_MAX_WIRE_UM_dru_slice = 60
+
 # per-level rules
 define FLOW_LEVEL_RULES
 $(FLOW_STAMPS)/$(1)/synth.sha: flow-digests $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PARTITIONS),$(FLOW_STAMPS)/$(p)/abstract.done))
@@ -146,13 +164,13 @@ $(FLOW_STAMPS)/$(1)/place.sha: flow-digests
 $(FLOW_STAMPS)/$(1)/cts.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_CTS_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/grt.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_GRT_IN,$(1)),$(if $(FLOW_HOLD_BRANCH_PS_$(1)),hold branch $(FLOW_HOLD_BRANCH_PS_$(1))))
+	$$(call flow_digest,$(call FLOW_GRT_IN,$(1)),$(if $(FLOW_HOLD_BRANCH_PS_$(1)),hold branch $(FLOW_HOLD_BRANCH_PS_$(1)))$(if $(FLOW_MAX_WIRE_UM_$(1)), max wire $(FLOW_MAX_WIRE_UM_$(1))))
 $(FLOW_STAMPS)/$(1)/route.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_ROUTE_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/final.sha: flow-digests
 	$$(call flow_digest,$(call FLOW_FINAL_IN,$(1)))
 $(FLOW_STAMPS)/$(1)/eco.sha: flow-digests
-	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt$(if $(FLOW_ECO_VT_HOLD_MARGIN_$(1)), hold margin $(FLOW_ECO_VT_HOLD_MARGIN_$(1)))$(if $(FLOW_ECO_SLEW_MARGIN_$(1)), slew margin $(FLOW_ECO_SLEW_MARGIN_$(1)) reroute $(FLOW_ECO_REROUTE)),halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
+	$$(call flow_digest,$(call FLOW_ECO_IN,$(1)),eco $(if $(filter $(1),$(FLOW_ECO_LEVELS)),on $(if $(FLOW_ECO_VT),mode vt$(if $(FLOW_ECO_VT_HOLD_MARGIN_$(1)), hold margin $(FLOW_ECO_VT_HOLD_MARGIN_$(1)))$(if $(call FLOW_ECO_PRE,$(1)), pre $(call FLOW_ECO_PRE,$(1))),halo $(FLOW_ECO_HALO_UM_$(1)) reroute $(FLOW_ECO_REROUTE) layers $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1))),off))
 $(FLOW_STAMPS)/$(1)/report.sha: flow-digests
 	$$(call flow_digest,$(FLOW_REPORT_IN))
 
@@ -182,7 +200,8 @@ $(FLOW_STAMPS)/$(1)/cts.done: $(FLOW_STAMPS)/$(1)/cts.sha $(FLOW_STAMPS)/$(1)/pl
 
 $(FLOW_STAMPS)/$(1)/grt.done: $(FLOW_STAMPS)/$(1)/grt.sha $(FLOW_STAMPS)/$(1)/cts.done
 	$(call ORFS,$(1)) clean_route
-	$(if $(FLOW_HOLD_BRANCH_PS_$(1)),FLOW_HOLD_BRANCH_PS=$(FLOW_HOLD_BRANCH_PS_$(1))) $(call ORFS,$(1)) do-5_1_grt
+	$(if $(FLOW_HOLD_BRANCH_PS_$(1)),FLOW_HOLD_BRANCH_PS=$(FLOW_HOLD_BRANCH_PS_$(1))) \
+	  $(if $(FLOW_MAX_WIRE_UM_$(1)),FLOW_MAX_WIRE_UM=$(FLOW_MAX_WIRE_UM_$(1))) $(call ORFS,$(1)) do-5_1_grt
 	touch $$@
 
 $(FLOW_STAMPS)/$(1)/route.done: $(FLOW_STAMPS)/$(1)/route.sha $(FLOW_STAMPS)/$(1)/grt.done
@@ -211,14 +230,15 @@ ifeq ($(filter $(1),$(FLOW_ECO_LEVELS)),)
 else
 	rm -rf $(FLOW_BUILD)/results/asap7/$(1)/eco $(FLOW_BUILD)/logs/asap7/$(1)/eco $(FLOW_BUILD)/reports/asap7/$(1)/eco
 ifneq ($(FLOW_ECO_VT),)
-ifneq ($(FLOW_ECO_SLEW_MARGIN_$(1)),)
-	ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN_$(1)) ECO_REROUTE=$(FLOW_ECO_REROUTE) \
-	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_slew run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
+ifneq ($(call FLOW_ECO_PRE,$(1)),)
+	$(call FLOW_ECO_PRE,$(1)) \
+	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_pre run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 	$(call ORFS,$(1)) FLOW_VARIANT=eco do-6_report
 	cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_1_fill.sdc $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.sdc
 	for x in odb spef sdc; do \
-	  cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.$$$$x $(FLOW_BUILD)/results/asap7/$(1)/eco/6_0_slew.$$$$x; done
-	ECO_VT_BASE=$(FLOW_BUILD)/results/asap7/$(1)/eco/6_0_slew \
+	  cp $(FLOW_BUILD)/results/asap7/$(1)/eco/6_final.$$$$x $(FLOW_BUILD)/results/asap7/$(1)/eco/6_0_pre.$$$$x; done
+	ECO_VT_BASE=$(FLOW_BUILD)/results/asap7/$(1)/eco/6_0_pre \
+	  $(if $(FLOW_ECO_VT_HOLD_MARGIN_$(1)),ECO_VT_HOLD_MARGIN=$(FLOW_ECO_VT_HOLD_MARGIN_$(1))) \
 	  $(call ORFS,$(1)) FLOW_VARIANT=eco CORNERS="slow fast" RUN_LOG_NAME_STEM=eco_vt run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl
 else
 	$(if $(FLOW_ECO_VT_HOLD_MARGIN_$(1)),ECO_VT_HOLD_MARGIN=$(FLOW_ECO_VT_HOLD_MARGIN_$(1))) \

@@ -11,6 +11,21 @@
 # to detailed routing. The front end's first route leaves none, and it keeps ORFS's rounds.
 estimate_parasitics -global_routing
 repair_design_helper
+# A level's longest wire (FLOW_MAX_WIRE_UM from flow/flow.mk): repair_design once more with
+# that bound, in an incremental round of its own as the helper's. The slice of commit
+# 55559ea met its transitions on the global routes' estimate, but routed and extracted one
+# 85 um net (net8629, a BUFx5 driving two loads across the fill engine) read 166.8 ps at SS
+# against the specification's 160 ps, and a buffer put on it after routing could not be
+# routed in that region (runs/route_partitions_13.rst).
+if { [info exists ::env(FLOW_MAX_WIRE_UM)] } {
+  estimate_parasitics -global_routing
+  grt::set_allow_congestion 1
+  log_cmd repair_design -verbose -max_wire_length $::env(FLOW_MAX_WIRE_UM) \
+    -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  global_route -start_incremental
+  detailed_placement -max_displacement {2000 400}
+  global_route -end_incremental -allow_congestion {*}$::balance_route_args
+}
 # a level's own step between the two repairs (the top's estimate scale, dru_top/grt_post.tcl)
 if { [info commands ::flow_after_design_repair] ne "" } {
   ::flow_after_design_repair
