@@ -59,13 +59,51 @@ Survivors
      - ``dru_frontend_softmax.sv:195``, the reset of ``unit_valid`` stuck at 0
      - no output changes under a legal reset: the valid pipeline is five stages long and
        its input is reset, so it is empty within the 44 ``clk`` cycles of the shortest reset
-   * - front end 27, 104
-     - ``dru_frontend_slots.sv:89``, a slot's sum enable without its valid (slot 6) or
-       without its slot compare (slot 3)
-     - open: they show only when the head's first sample is granted 2 (slot 6) or 7 (slot
-       3) cycles after its sum is written, which no run reaches; in random runs of seeds 1
-       to 90 the delay was at most 2 cycles, and never on slot 6
+   * - front end 27
+     - ``dru_frontend_slots.sv:89``, slot 6's sum enable without ``sum_valid``
+     - caught by ``directed``: queries from rest with the first beats of heads 2 and 3
+       held back at the port, where head 6's first sample leaves two cycles after its sum
+       is written
+   * - front end 104
+     - ``dru_frontend_slots.sv:89``, slot 3's sum enable without its slot compare
+     - open: it shows only when slot 3's first sample leaves 7 or more cycles after its
+       sum is written, and we found no stimulus at the ports that delays it by more than 3
 
 Each catch was shown on a scratch copy of the RTL with the mutation applied by hand, and
 every run passes on the RTL as committed. The answers "no output changes" are arguments
 from the interface rules and the design, not proofs that the sign-off's solver gave.
+
+Front end 27 and 104
+--------------------
+
+Both mutants change only what a slot's ``sum_q`` holds after its own sum has been written,
+and the slice takes the sum from the head's first sample alone. A first sample granted at
+the earliest cycle meets the sum on the bypass, and one granted a cycle later finds it in
+``sum_q``. Mutant 27 loads slot 6 in every cycle that ``sum_slot`` is 6, which it still is in
+the cycle after the write, when ``sum_value`` holds the sum of one level only. Mutant 104
+loads slot 3 with the next head's sum, which comes at least six cycles after its own.
+
+The first sample waits only for a credit or for the round robin. By our reading of the
+admission rule, a head is admitted once the previous head of its slice has been granted its
+last samples, and it becomes ready about one pair later, as the next pair's credits come
+back. It therefore waits at most a cycle for a credit, and each of the other three slices
+can pass it over once, so it leaves no later than four cycles after its sum is written,
+short of the seven that mutant 104 needs. Slot 6 is passed over twice when slice 3 is still issuing head 3 as
+head 6 becomes ready and slices 0 and 1 take samples in the same cycles. ``+test=directed``
+now reaches this with 128 queries from rest, which hold back the first beat of head 2 by 0
+to 14 cycles in steps of two and the first beat of head 3 by 48 to 63 cycles.
+
+To find the stimulus we bound a monitor into ``dru_frontend_issue`` on a scratch build and
+measured, for every head, the cycles from its sum write to the read of its first sample. In
+the twelve runs as they were, no first sample came later than one cycle. In searches of
+about 32,000 heads per slot, with pauses at the query port, back-to-back queries, held
+results let go one head at a time with random gaps, and random back-pressure, no first
+sample came later than three cycles, on slot 3 or any other. We read mutant 104 as
+unobservable at the ports while ``scan_en`` is 0, and it stays open.
+
+Both mutations were applied by hand to copies of ``rtl/``. With mutant 27,
+``+test=directed`` prints ``BENCH FAIL`` after three of the new queries differ on head 6,
+the first as ``query 44 head 6 channel 0: got c20c, expected c208``, and the other eleven
+runs pass. With mutant 104 all twelve runs print ``BENCH PASS``. On the committed RTL all
+twelve runs pass and print the same FIGURE values as before the change. The sign-off's own
+mutant check was not rerun.

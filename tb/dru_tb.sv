@@ -305,6 +305,7 @@ module dru_tb;
     logic [127:0] beat [$];
     bit           last [$];
     int           pause_at = -1;
+    int           beat_delay [int];
     bit [2047:0]  positions;
     int           candidates;
     logic [127:0] geometry [2];
@@ -338,6 +339,7 @@ module dru_tb;
   bit           query_release = 1'b0;
   int           next_query_id = 0;
   longint       query_beats = 0;
+  int           query_waited = 0;
 
   // Configuration the core may use for a new beat 0: one entry, or two while a
   // transfer is in flight (old, new)
@@ -581,6 +583,11 @@ module dru_tb;
     if (query_current.pause_at == query_index && !query_release) begin
       return 1'b0;
     end
+    if (query_current.beat_delay.exists(query_index)
+        && query_waited < query_current.beat_delay[query_index]) begin
+      query_waited++;
+      return 1'b0;
+    end
     if (query_index == 0 && (query_current.positions & pending_change) != '0) begin
       return 1'b0;
     end
@@ -594,6 +601,7 @@ module dru_tb;
       query_current = null;
       query_busy = 1'b0;
       query_index = 0;
+      query_waited = 0;
     end else begin
       if (query_tvalid && query_tready) begin
         query_beats++;
@@ -607,6 +615,7 @@ module dru_tb;
           end
         end
         query_index++;
+        query_waited = 0;
         if (query_index == query_current.beat.size()) begin
           query_current.ended = 1'b1;
           query_current.end_ns = $realtime;
@@ -622,6 +631,7 @@ module dru_tb;
           query_current_id = query_current.id;
           query_offered = 1'b0;
           query_index = 0;
+          query_waited = 0;
         end
         if (query_busy && query_may_offer()) begin
           query_offered = 1'b1;
@@ -1569,6 +1579,21 @@ module dru_tb;
           || query.expected[0][1][16*channel +: 16] != (channel % 2 ? 16'hBE82 : 16'h3E82)) begin
         fail($sformatf("rounding tie channel %0d: model gives %h and %h", channel,
                        query.expected[0][0][16*channel +: 16], query.expected[0][1][16*channel +: 16]));
+      end
+    end
+
+    // Queries from rest with the first beats of heads 2 and 3 held back at the port. Slice 3
+    // is then still issuing head 3 when head 6 becomes ready, and in part of the grid head 6
+    // must also wait for slices 0 and 1, so its first sample leaves two cycles after its
+    // exponent sum is written.
+    for (int head2_hold = 0; head2_hold < 16; head2_hold += 2) begin
+      for (int head3_hold = 48; head3_hold < 64; head3_hold++) begin
+        build_random(CONFIG_RESET, 1'b0);
+        query = build_query(49);
+        query.beat_delay[13] = head2_hold;
+        query.beat_delay[19] = head3_hold;
+        push_query(query);
+        wait_quiet();
       end
     end
 
