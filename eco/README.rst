@@ -53,18 +53,15 @@ from the B0 file's own folder, because ORFS reads constraints from ``$FLOW_HOME`
 
 The specification's B0 limit is on data transitions, and the clock tree is frozen from
 A0. The front end's B0 files set 120 ps on the whole design, which its tree meets. The
-slice's tree has four pins at up to 129.6 ps at SS and 131.4 ps at FF (an SRAM clock
-pin and leaf buffers' inputs behind ``delaybuf_3_clk``), and the top's ring-clock tree
-nine at up to 140.8 ps (the leaf buffers' inputs behind ``clknet_1_0_0_ring_clk_regs``,
-top run 13), so their files set 120 ps on the clocks' data paths
-(``set_max_transition 120 -data_path [all_clocks]``).
+slice's and the top's trees have pins over 120 ps (the far ends of the slice's SRAM clock
+row, and on earlier tops the ring clock's leaf inputs), so their files set 120 ps on the
+clocks' data paths (``set_max_transition 120 -data_path [all_clocks]``).
 The timer still holds a propagated tree's pins to that limit, even with a clock-path
 limit beside it (``runs/route_partitions_8.rst``), so our own check
 ``scripts/b0_slew.tcl`` (``make b0-slew-LEVEL``) reads every pin itself: data pins
 against 120 ps and the tree's pins against A0's 160 ps, at SS, TT and FF in both modes.
-The sign-off's electrical check reads them as the timer does: on the slice's third B0 it
-counted the four tree pins against 120 ps beside one data pin of ours at 125.7 ps
-(``runs/route_partitions_9.rst``, pending row ``dru_slice-b0:electrical``).
+The sign-off's electrical check reads them as the timer does (pending row
+``dru_slice-b0:electrical``).
 
 The ECO
 -------

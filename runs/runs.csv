@@ -98,3 +98,8 @@ eco_dru_slice_12a,dru_slice,transition step with the whole level rerouted + swap
 grt_dru_top_12a,dru_top,global routing at 55559ea: fence store's loads on the fill counters; stopped,-45.06,-1197.4,11.02,0,n/a,n/a,n/a,55559ea
 grt_dru_top_12,dru_top,global routing at b7069cf,24.04,n/a,11.01,0,n/a,n/a,n/a,b7069cf
 route_dru_top_12,dru_top,route + swaps at an 8 ps hold margin (29 cells); SIGNOFF FAIL dru_top (clocks: 3 clock pins at 62.5 ps at TT),22.08,0.0,1.58,0,0,n/a,16173,97f9fa8
+eco_dru_slice_13s,dru_slice,split buffer on net8629 with its two nets routed alone: 34 markers through 17 passes and 357 after a marker round; stopped,n/a,n/a,n/a,0,357,n/a,n/a,uncommitted
+grt_dru_slice_13,dru_slice,global routing with a 60 um wire bound (409 buffers on 389 nets),0.27,n/a,11.01,0,n/a,n/a,n/a,582e81f
+route_dru_slice_13,dru_slice,flow finish + swaps (9 cells); SIGNOFF OPEN dru_slice (electrical: 4 pins up to 162.8 ps at FF),11.55,0.0,5.21,0,0,6569.6,40138,582e81f
+b0_dru_frontend_13,dru_frontend,B0 on the front end of route_partitions_12 (547 added); SIGNOFF PASS dru_frontend-b0,2.88,0.0,3.90,0,0,6234.0,35706,582e81f
+grt_dru_top_13,dru_top,global routing on the slice of 582e81f with the leaf-reach buffer,17.56,n/a,11.00,0,n/a,n/a,n/a,582e81f

@@ -17,43 +17,43 @@ dru_frontend,setup_slack_ns,0.00551
 dru_frontend,synth_cells,31105
 dru_frontend,timed_endpoints,32856
 dru_frontend,wire_length_um,194889
-dru_frontend-b0,b0_cells_added_pct,1.41912
+dru_frontend-b0,b0_cells_added_pct,1.55579
 dru_frontend-b0,bench_head_latency_max,156
 dru_frontend-b0,bench_lanes,2
 dru_frontend-b0,bench_peak_cycles_per_query,256
 dru_frontend-b0,bench_sustained_cycles_per_query,256
 dru_frontend-b0,bench_window_load_cycles,2299
-dru_frontend-b0,cell_area_um2,6248.7
+dru_frontend-b0,cell_area_um2,6234.03
 dru_frontend-b0,core_area_um2,9597.49
 dru_frontend-b0,die_area_um2,10164
 dru_frontend-b0,excepted_endpoints,1080
 dru_frontend-b0,exceptions,10
-dru_frontend-b0,hold_slack_ns,0.00378
+dru_frontend-b0,hold_slack_ns,0.003901
 dru_frontend-b0,max_delays_ns,10.909
 dru_frontend-b0,period_ns,0.909
-dru_frontend-b0,power_mw,6.9625
-dru_frontend-b0,setup_slack_ns,0.006631
-dru_frontend-b0,synth_cells,31087
-dru_frontend-b0,timed_endpoints,32832
-dru_frontend-b0,wire_length_um,187519
+dru_frontend-b0,power_mw,7.03278
+dru_frontend-b0,setup_slack_ns,0.002878
+dru_frontend-b0,synth_cells,31105
+dru_frontend-b0,timed_endpoints,32856
+dru_frontend-b0,wire_length_um,195038
 dru_slice,bench_head_latency_max,156
 dru_slice,bench_lanes,2
 dru_slice,bench_peak_cycles_per_query,256
 dru_slice,bench_sustained_cycles_per_query,256
 dru_slice,bench_window_load_cycles,2299
-dru_slice,cell_area_um2,6498.79
+dru_slice,cell_area_um2,6569.63
 dru_slice,core_area_um2,18336.6
 dru_slice,die_area_um2,18998.1
 dru_slice,excepted_endpoints,694
 dru_slice,exceptions,12
-dru_slice,hold_slack_ns,0.003402
+dru_slice,hold_slack_ns,0.005209
 dru_slice,max_delays_ns,10.909
 dru_slice,period_ns,0.909
-dru_slice,power_mw,105.717
-dru_slice,setup_slack_ns,0.005918
+dru_slice,power_mw,105.802
+dru_slice,setup_slack_ns,0.011554
 dru_slice,synth_cells,34557
 dru_slice,timed_endpoints,30380
-dru_slice,wire_length_um,291996
+dru_slice,wire_length_um,292549
 dru_slice-b0,b0_cells_added_pct,1.34015
 dru_slice-b0,bench_head_latency_max,156
 dru_slice-b0,bench_lanes,2
