@@ -338,14 +338,11 @@ keeps every pin.
 
 B0's limit is on data transitions. The front end's B0 SDC files hold every pin to 120 ps;
 the slice's and the top's hold the clocks' data paths to it, since their frozen trees have
-pins at up to 131.4 ps (slice run 7, at FF) and 140.8 ps (top run 13, the ring clock's
-leaf inputs, at SS), which meet A0's 160 ps (``eco/README.rst``).
+pins over 120 ps (``eco/README.rst``).
 
-B0 has not yet been built on the A0 layouts of commit 55559ea, so no B0 view is of
-record. The B0 results before that commit (``SIGNOFF PASS dru_frontend-b0`` of the B0
-scripts of commit 06cd06b and ``SIGNOFF OPEN dru_slice-b0`` of commit f88f7e3,
-``runs/route_partitions_10.rst`` and ``runs/route_partitions_11.rst``) rest on layouts
-that the RTL has since left.
+Of B0, only the front end's is of record on the current A0 layouts (``SIGNOFF PASS
+dru_frontend-b0``, ``runs/route_partitions_13.rst``). The slice's and the top's B0 have not
+been signed off on them.
 
 Scan
 ----
@@ -400,22 +397,26 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
      - layout and record
    * - ``dru_slice``
      - SIGNOFF OPEN
-     - commit 97f9fa8 (``runs/route_partitions_12.rst``): setup +5.9 ps at SS, hold
-       +3.4 ps at FF, IR 0.51%; electrical open on two pins at 166.8 and 166.2 ps at SS
-       on one 85 um net (``dru_slice:electrical``)
+     - commit 582e81f (``runs/route_partitions_13.rst``): setup +11.6 ps at SS, hold
+       +5.2 ps at FF, IR 0.54%; electrical open on three pins at up to 162.8 ps at FF, the
+       far ends of the SRAM clock row among them (``dru_slice:electrical``)
    * - ``dru_frontend``
      - SIGNOFF PASS
-     - commit 97f9fa8 (``runs/route_partitions_12.rst``): setup +5.5 ps at SS, hold
-       +7.8 ps at FF, IR 0.24%
+     - commit 97f9fa8, unchanged at commit 582e81f (``runs/route_partitions_12.rst``):
+       setup +5.5 ps at SS, hold +7.8 ps at FF, IR 0.24%
+   * - ``dru_frontend-b0``
+     - SIGNOFF PASS
+     - commit 582e81f (``runs/route_partitions_13.rst``): setup +2.9 ps at SS, hold +3.9 ps
+       at FF with B0's 10 ps, 1.56% cells added
    * - ``dru_top``
-     - SIGNOFF FAIL
-     - commit 97f9fa8 on the two partitions above (``runs/route_dru_top_12.rst``): setup +22.1 ps at SS, hold
-       +1.6 ps at FF, IR 1.51% at the parent's feed points; clocks fails on 3 clock pins at up
-       to 62.5 ps at TT (``dru_top:clocks``, listed after the run)
-   * - B0 of every level
+     - SIGNOFF OPEN
+     - commit 582e81f on the two partitions above (``runs/route_dru_top_13.rst``): setup
+       +26.2 ps at SS, hold +3.4 ps at FF, IR 1.51% at the parent's feed points; levels
+       open on the slice
+   * - B0 of the slice and the top
      - not built
      - see above
 
 Our own flat timing (``make flat-timing``, budgets counted from the top's own reference
-pins) on these layouts: it meets setup and hold in both modes at SS, TT and FF, with func setup +5.9 ps at SS and
-hold +2.1 ps at FF.
+pins) on these layouts: it meets setup and hold in both modes at SS, TT and FF, with func setup +6.4 ps at SS and
+hold +4.1 ps at FF.

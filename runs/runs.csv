@@ -103,3 +103,4 @@ grt_dru_slice_13,dru_slice,global routing with a 60 um wire bound (409 buffers o
 route_dru_slice_13,dru_slice,flow finish + swaps (9 cells); SIGNOFF OPEN dru_slice (electrical: 4 pins up to 162.8 ps at FF),11.55,0.0,5.21,0,0,6569.6,40138,582e81f
 b0_dru_frontend_13,dru_frontend,B0 on the front end of route_partitions_12 (547 added); SIGNOFF PASS dru_frontend-b0,2.88,0.0,3.90,0,0,6234.0,35706,582e81f
 grt_dru_top_13,dru_top,global routing on the slice of 582e81f with the leaf-reach buffer,17.56,n/a,11.00,0,n/a,n/a,n/a,582e81f
+route_dru_top_13,dru_top,route + swaps at an 8 ps hold margin (2 cells); SIGNOFF OPEN dru_top (levels: slice open),26.17,0.0,3.40,0,0,n/a,16194,582e81f

@@ -78,19 +78,19 @@ dru_top,bench_lanes,2
 dru_top,bench_peak_cycles_per_query,256
 dru_top,bench_sustained_cycles_per_query,256
 dru_top,bench_window_load_cycles,2299
-dru_top,cell_area_um2,2224.27
+dru_top,cell_area_um2,2223.32
 dru_top,core_area_um2,97836.3
 dru_top,die_area_um2,99311.9
 dru_top,excepted_endpoints,624
 dru_top,exceptions,18
 dru_top,head_latency_cycles_x_lanes,312
-dru_top,hold_slack_ns,0.001581
+dru_top,hold_slack_ns,0.003403
 dru_top,max_delays_ns,10.909
 dru_top,peak_query_cycles_x_lanes,512
 dru_top,period_ns,0.909
-dru_top,power_mw,438.636
-dru_top,setup_slack_ns,0.022076
+dru_top,power_mw,438.231
+dru_top,setup_slack_ns,0.026167
 dru_top,sustained_query_cycles_x_lanes,512
 dru_top,synth_cells,11163
 dru_top,timed_endpoints,13364
-dru_top,wire_length_um,263496
+dru_top,wire_length_um,261865

@@ -17,15 +17,16 @@ synthesis showed to be nearest the planned cell counts.
 Every level was built again from synthesis for the RTL of commit 55559ea, which mends
 three faults (fill fences that wrap after 128 written beats, a configuration load that
 overtakes a beat 0 waiting in the skids, a ring reset that repeats a core load and
-clear), and commit 1789d99 for the top's query stage. The three layouts below are those
-that `make` builds at commit 97f9fa8, the slice and the top at eight threads and the
-front end at four (`runs/route_partitions_12.rst`, `runs/route_dru_top_12.rst`), each
-signed off with a whole `signoff run` (`make signoff-LEVEL`, recorded in
-`runs/signoff.csv`). The B0 results of the layouts before commit 55559ea are no longer of
-record, and B0 has not yet been built on the new ones. Flat timing, scan shift, the SRAM
-lead and the SLVT share come from our own scripts, and the bench figures from the
-sign-off runs' bench check. SRAM timing and power rest on the macro's typical-only
-model and are estimates.
+clear), and commit 1789d99 for the top's query stage. Commit 582e81f then bounds the
+slice's wires at global routing and gives the top's far clock sinks a leaf buffer of
+their own, so the slice and the top were built again. The three layouts below are those
+that `make` builds at commit 582e81f, the slice and the top at eight threads and the front
+end at four (`runs/route_partitions_12.rst` for the front end,
+`runs/route_partitions_13.rst`, `runs/route_dru_top_13.rst`), each signed off with a whole
+`signoff run` (`make signoff-LEVEL`, recorded in `runs/signoff.csv`). B0 is of record for
+the front end only. Flat timing, scan shift, the SRAM lead, the SLVT share and the B0 size
+figures come from our own scripts, and the bench figures from the sign-off runs' bench
+check. SRAM timing and power rest on the macro's typical-only model and are estimates.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -33,47 +34,41 @@ model and are estimates.
 | peak cycles per query | 512 / lanes = 256 | 256 | met (bench `peak`) |
 | sustained cycles per query | at most 576 / lanes = 288 | 256 | met (bench `sustained`) |
 | head latency | at most 384 / lanes = 192 cycles | 156 | met (bench `peak`) |
-| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +5.5 ps; slice +5.9 ps; top +22.1 ps | met at every level |
-| hold at FF, 5 ps | no violation | front end +7.8 ps; slice +3.4 ps; top +1.6 ps | met at every level |
-| transition | at most 160 ps | front end and top none over; slice 2 pins, `place8630/A` at 166.8 ps and `_36101_/B` at 166.2 ps at SS, on one 85 um net | slice missed (`dru_slice:electrical`) |
-| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 19.3 ps, 30.9 ps; slice 11.4 ps, 30.7 ps; top 30.6 ps, 62.5 ps (3 pins over, `u_result_merge.turn[0]`) | skew met; top clock-pin slew missed (`dru_top:clocks`) |
-| SRAM clock lead over the bank registers | at least 55 ps at FF | 59.3 ps at FF, 133.1 ps at SS (`make sram-lead`) | met |
-| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR front end 0.24%, slice 0.51%, top 1.51% fed at the parent's M8 crossings | met at every level |
-| flat timing across the hierarchy | no violation | A0: func setup +5.9 ps at SS, hold +13.1 / +9.8 / +2.1 ps at SS / TT / FF, shift hold +2.1 ps at FF, PASS (`make flat-timing`); B0: not run, no B0 databases (`flat_timing_b0`) | A0 met; B0 open |
+| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +5.5 ps; slice +11.6 ps; top +26.2 ps | met at every level |
+| hold at FF, 5 ps | no violation | front end +7.8 ps; slice +5.2 ps; top +3.4 ps | met at every level |
+| transition | at most 160 ps | front end and top none over; slice 3 pins at FF, up to 162.8 ps (`sram_clk_buf_0/A`, the SRAM clock row's far end), and that one at 160.2 ps at SS | slice missed (`dru_slice:electrical`) |
+| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 19.3 ps, 30.9 ps; slice 11.0 ps, 31.4 ps; top 35.6 ps, 25.6 ps | met at every level |
+| SRAM clock lead over the bank registers | at least 55 ps at FF | 56.4 ps at FF, 129.8 ps at SS (`make sram-lead`) | met |
+| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR front end 0.24%, slice 0.54%, top 1.51% fed at the parent's M8 crossings | met at every level |
+| flat timing across the hierarchy | no violation | A0: func setup +6.4 ps at SS, hold +14.1 / +10.2 / +4.1 ps at SS / TT / FF, shift hold +4.1 ps at FF, PASS (`make flat-timing`); B0: not run, no B0 database of the slice and the top (`flat_timing_b0`) | A0 met; B0 open |
 | scan shift through every chain | every chain at every level | PASS at every level (`scripts/scan_shift.py`) | met |
 | coverage | 90% of lines and branches | 100% at every level | met |
-| mutants | `signoff` mutant check | passes at every level, every module mutated but the latch clock gate; one survivor in `dru_slice_schedule` changes no output (`runs/mutants_2.rst`) | met |
+| mutants | `signoff` mutant check | passes at every level, every module mutated but the latch clock gate; one survivor in `dru_slice_schedule` changes no output, and front-end survivor 104 is open without a catching test (`runs/mutants_2.rst`) | met |
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,557, front end 31,105, top 11,163 | over plan |
-| SLVT share | at most 32% per level | front end 9.7%, slice 5.7%, top 5.4% (`scripts/check_slvt.tcl`) | met |
+| SLVT share | at most 32% per level | front end 9.7%, slice 5.6%, top 6.2% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | not built on the new A0 layouts (`b0_dru_slice`, `b0_dru_frontend`, `b0_dru_top`) | open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0`, 1.56% added, hold buffers 0.01%, largest move 0.918 um, setup +2.9 ps, hold +3.9 ps; slice and top not signed off on the new A0 layouts (`b0_dru_slice`, `b0_dru_top`) | front end met; slice and top open |
 
 ## Status
 
-Signed off in A0: `SIGNOFF PASS dru_frontend`. The slice reads `SIGNOFF OPEN dru_slice`:
-every check passes but electrical, where two loads of one 85 um net read 166.8 and
-166.2 ps against 160 ps at SS. The flavour swaps of its sign-off ECO cannot speed up the
-net's driver, which is already of the fastest flavour, and a transition repair with the
-changed nets routed again (484 markers left) or with the whole level routed again (19
-pins over, up to 186.6 ps) did worse, so the miss stands in `signoff/pending` with these
-three attempts (`runs/route_partitions_12.rst`). The top's whole run reads `SIGNOFF FAIL
-dru_top` on one check, clocks, where 3 of 2,395 clock pins read up to 62.5 ps against
-60 ps at TT (`u_result_merge.turn[0]`); that row, `dru_top:clocks`, was added to
-`signoff/pending` after the run, and its levels check is open on the slice. Every other
-check of the top passes, with setup +22.1 ps at SS and hold +1.6 ps at FF. Our own scan
-shift, SLVT, floorplan and chain checks pass at every level, and the SRAM lead passes on
-the slice.
+Signed off: `SIGNOFF PASS dru_frontend` and `SIGNOFF PASS dru_frontend-b0`. The slice
+reads `SIGNOFF OPEN dru_slice`: every check passes but electrical, where three pins read
+160.3 to 162.8 ps at FF against 160 ps, and one of them 160.2 ps at SS. Two are the far ends of the SRAM
+clock row, which one `BUFx24` drives along the macros, and one is a load of a wide fanout
+net whose driver and loads are already of the best flavours. Five attempts are listed in
+`signoff/pending` (`runs/route_partitions_13.rst`); the last, a 60 um wire bound at global
+routing, cleared the 85 um net that read 166.8 ps before. The top reads
+`SIGNOFF OPEN dru_top`: every check of its own passes, with setup +26.2 ps at SS, hold +3.4 ps at FF and clock pins at 25.6 ps at TT, and its levels check is open on
+the slice (`runs/route_dru_top_13.rst`). Our own scan shift,
+SLVT, floorplan and chain checks pass at every level, the SRAM lead passes on the slice,
+and flat timing of A0 passes.
 
 Not signed off:
 
-- A0 of the slice, on the transition of one net (`dru_slice:electrical`).
-- A0 of the top, on three clock pins at TT (`dru_top:clocks`), after one attempt.
-- B0 of every level. The B0 scripts and configurations (`eco/`) are unchanged and run on
-  any A0 database. Their results of record before commit 55559ea were `SIGNOFF PASS
-  dru_frontend-b0` (B0 scripts of commit 06cd06b, `runs/route_partitions_10.rst`) and
-  `SIGNOFF OPEN dru_slice-b0` on one `tool:` row (commit f88f7e3,
-  `runs/route_partitions_11.rst`); the top's B0 was never finished
-  (`runs/route_dru_top_11.rst`). Those runs rest on layouts that the RTL has since left.
+- A0 of the slice, on three pins just over the transition limit (`dru_slice:electrical`).
+- B0 of the slice and of the top. The slice's B0 stopped in its second round, on a pin of
+  the scan-enable net that its router found no access to (`b0_dru_slice`), and the top's
+  B0 needs the slice's. The B0 scripts and configurations (`eco/`) run on any A0 database.
 - Flat timing of B0 (`make flat-timing-b0`), which needs every level's B0 database.
 - Release 1.0, which needs every level of both revisions signed off from one clean run.
 
@@ -92,7 +87,7 @@ testbench and reference model (twelve runs, 100% line and branch coverage at eve
 level), the mutant check at every level, the four-state Icarus check, constraints by
 mode, scan chains stitched by location at every level with our own chain check, the
 scan shift simulation (every chain at every level), every level built by `make` to GDS
-with a whole sign-off run at fixed thread counts, the A0 sign-off of the front end, the
+with a whole sign-off run at fixed thread counts, the A0 and B0 sign-off of the front end, the
 SRAM clock's lead, the hand-off scripts (`make handoff`) with the pin and
 budget files in `doc/handoff` and the integration notes (`doc/integration.rst`), and the
 B0 ECO's scripts and configurations (`eco/`).
