@@ -280,6 +280,19 @@ foreach pair $ndr_nets {
   lassign $pair net rule
   $net setNonDefaultRule $rule
 }
+# The held nets get their guides back. Without them the slice's B0 ECO, which routes the
+# whole level again from its guides (eco/eco.tcl), routed only the nets that it had
+# changed, and stopped with nets left unrouted (runs/route_partitions_15.rst).
+foreach net [$block getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  if { [dict exists $kept_guides $name] } {
+    foreach guide [dict get $kept_guides $name] {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+    dict unset kept_guides $name
+  }
+}
 set drvs [drt::detailed_route_num_drvs]
 if { $drvs > 0 } {
   write_db $::env(OBJECTS_DIR)/eco_row_failed.odb

@@ -51,7 +51,8 @@ FLOW_FINAL_IN = $(FLOW_COMMON) $(if $(filter dru_top,$(1)),$(foreach p,$(FLOW_PA
 # A level whose FLOW_ECO_MODE is vt gets flow/eco_vt.tcl instead of flow/eco.tcl.
 FLOW_ECO_VT = $(filter vt,$(FLOW_ECO_MODE_$(1)))
 FLOW_ECO_IN = $(FLOW_COMMON) $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(if $(FLOW_ECO_VT),$(FLOW_ROOT)/flow/eco_vt.tcl $(FLOW_ROOT)/flow/eco_vt_apply.py \
-  $(if $(call FLOW_ECO_PRE,$(1)),$(call FLOW_ECO_PRE_SCRIPT,$(1)) $(FLOW_ROOT)/flow/eco_rounds.tcl),\
+  $(if $(call FLOW_ECO_PRE,$(1)),$(call FLOW_ECO_PRE_SCRIPT,$(1)) $(FLOW_ROOT)/flow/eco_rounds.tcl) \
+  $(if $(call FLOW_ECO_EDITS,$(1)),$(FLOW_ROOT)/flow/eco_held_route.tcl),\
   $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_rounds.tcl $(if $(filter dru_top,$(1)),$(FLOW_ROOT)/flow/clock_balance.tcl)) \
   $(FLOW_ROOT)/constraints/$(1).func.sdc)
 FLOW_VIEWS = $(foreach p,$(FLOW_PARTITIONS),$(addprefix $(call FLOW_RESULTS,$(p))/$(p),.lef _slow.lib _fast.lib _typ.lib) \
@@ -140,12 +141,37 @@ FLOW_ECO_REROUTE = all
 # the row's pins at most 71.4 ps and _45413_/A still at 160.3 ps (runs/route_partitions_14.rst).
 FLOW_ECO_ROW_dru_slice = 1
 FLOW_ECO_ROW_UPSIZE_dru_slice = place10562 BUFx12_ASAP7_75t_L
+# FLOW_ECO_EDIT_REHANG_LEVEL, FLOW_ECO_EDIT_UPSIZE_LEVEL and FLOW_ECO_EDIT_TO_PORT_LEVEL
+# put named edits (flow/eco_edits.tcl) ahead of a level's swaps, with only the edited cells'
+# nets routed again. On the top of commit 030e468 sign-off read one port register's clock
+# 66.9 ps after the port registers' mean at SS, against 45.45 ps: u_query_in.done and two
+# registers beside it at x = 259 um hang on clkbuf_reach_2, the reach buffer of
+# flow/clock_trunk.tcl, which is fed from the spine's east level-one buffer 126 um away
+# (125 ps at its input), while clkbuf_leaf_49 of the spine's west tap, 36 um from them,
+# clocks its registers at 679 to 683 ps against their mean of 671 ps. It read three data
+# pins over 160 ps: wire11611/A at 161.8 ps, at the end of a 194 um net over u_slice0 from
+# wire11612 (BUFx4f SL), place8233/A at 160.7 ps on a three-load net of place8234 (BUFx5
+# SL), and input440/A at 169.1 ps, the input buffer of scan_in[3], placed 98 um down the
+# spine's column from its port. Swapped on the routed parasitics, BUFx12f took
+# wire11611/A to 135.4 ps and place8233/A to 138.7 ps (runs/route_dru_top_15.rst).
+FLOW_ECO_EDIT_REHANG_dru_top = clkbuf_reach_2 clkbuf_leaf_49_clk_tap_spine_west_net
+FLOW_ECO_EDIT_UPSIZE_dru_top = wire11612 BUFx12f_ASAP7_75t_L place8234 BUFx12f_ASAP7_75t_L
+FLOW_ECO_EDIT_TO_PORT_dru_top = input440 BUFx4f_ASAP7_75t_L scan_in[3]
+# The edits' global route derates M2 and M3 further (ECO_LAYER_ADJUSTMENTS, after the
+# level's own): at the top's figures alone the rerouted net8233 ran 96 um on M2 and
+# place8233/A read 176.8 ps; with M2 at 0.9 and M3 at 0.6 it read 49.6 ps
+# (runs/route_dru_top_15.rst).
+FLOW_ECO_EDIT_LAYERS_dru_top = M2 0.9 M3 0.6
+FLOW_ECO_EDITS = $(strip $(FLOW_ECO_EDIT_REHANG_$(1)) $(FLOW_ECO_EDIT_UPSIZE_$(1)) $(FLOW_ECO_EDIT_TO_PORT_$(1)))
 # the settings of a level's step ahead of its swaps, if it has one, and its script
 FLOW_ECO_PRE = $(strip $(if $(FLOW_ECO_ROW_$(1)),ECO_ROW_UPSIZE="$(FLOW_ECO_ROW_UPSIZE_$(1))",\
+  $(if $(call FLOW_ECO_EDITS,$(1)),ECO_EDIT_REHANG="$(FLOW_ECO_EDIT_REHANG_$(1))" \
+  ECO_EDIT_UPSIZE="$(FLOW_ECO_EDIT_UPSIZE_$(1))" ECO_EDIT_TO_PORT="$(FLOW_ECO_EDIT_TO_PORT_$(1))" \
+  ECO_LAYER_ADJUSTMENTS="$(strip $(FLOW_ECO_LAYER_ADJUSTMENTS_$(1)) $(FLOW_ECO_EDIT_LAYERS_$(1)))",\
   $(if $(FLOW_ECO_SLEW_MARGIN_$(1)),ECO_REPAIRS=design ECO_SLEW_MARGIN=$(FLOW_ECO_SLEW_MARGIN_$(1)) ECO_REROUTE=$(FLOW_ECO_REROUTE),\
   $(if $(FLOW_ECO_SPLIT_SLEW_$(1)),ECO_REPAIRS=split ECO_SPLIT_SLEW=$(FLOW_ECO_SPLIT_SLEW_$(1)) \
-  ECO_SPLIT_MIN_UM=$(FLOW_ECO_SPLIT_MIN_UM_$(1)) ECO_HALO_UM=0 ECO_REROUTE=nets))))
-FLOW_ECO_PRE_SCRIPT = $(FLOW_ROOT)/flow/$(if $(FLOW_ECO_ROW_$(1)),eco_row.tcl,eco.tcl)
+  ECO_SPLIT_MIN_UM=$(FLOW_ECO_SPLIT_MIN_UM_$(1)) ECO_HALO_UM=0 ECO_REROUTE=nets)))))
+FLOW_ECO_PRE_SCRIPT = $(FLOW_ROOT)/flow/$(if $(FLOW_ECO_ROW_$(1)),eco_row.tcl,$(if $(call FLOW_ECO_EDITS,$(1)),eco_edits.tcl,eco.tcl))
 # the top's own global-routing adjustments (dru_top/grt_pre.tcl), for the ECO's fresh route
 FLOW_ECO_LAYER_ADJUSTMENTS_dru_top = M6 0 M7 0
 

@@ -1,0 +1,52 @@
+Top: named edits ahead of the swaps (port skew and transitions)
+===============================================================
+
+The top of ``runs/route_dru_top_14.rst`` failed sign-off on one port register's clock
+(``u_query_in.done``, 66.9 ps after the port registers' mean of 671 ps at SS, against
+45.45 ps) and read three data pins over 160 ps. What was read on its routed finish (flow's
+extraction, ``base/6_final``, OpenSTA in scratch sessions):
+
+- ``u_query_in.done``, ``u_result_merge.turn[1]`` and ``u_resets.core_reset_stage[1]``
+  (x = 259 to 265 um, in the spine) hang on ``clkbuf_reach_2``, a reach buffer of
+  ``flow/clock_trunk.tcl`` for sinks of ``clknet_leaf_16_clk_tap_spine_east_net``, whose leaf
+  buffer stands at x = 368.6 um. The reach buffer is fed from that leaf's input net, driven
+  by the east spine's level-one buffer at x = 387 um, so its input is at the end of 126 um of
+  wire: 125 ps of slew there, and the three registers at 737.8 to 737.9 ps at SS. The
+  nearest leaf buffer, ``clkbuf_leaf_49_clk_tap_spine_west_net`` at (224.9, 104.6) um,
+  36 um away, clocks its 17 registers at 679.4 to 682.7 ps.
+- ``wire11611/A`` (161.8 ps) is the far end of a 194 um net over ``u_slice0`` from
+  ``wire11612`` (BUFx4f, SL after the swaps) in the spine's column; no row lies between.
+- ``place8233/A`` (160.7 ps) is one of three loads of ``place8234`` (BUFx5, SL), with the
+  two slices' ``fill_data[174]`` pins.
+- ``input440/A`` (169.1 ps) is the input buffer of ``scan_in[3]``, placed at y = 114.75 um
+  beside ``u_slice2``'s pin, 98 um down the spine's column from its port at the north edge.
+
+Swapped on the routed parasitics (the wires unchanged), BUFx12f (L) took ``wire11611/A`` to
+135.4 ps and ``place8233/A`` to 138.7 ps; BUFx6f and BUFx8 left them at 146 and 140 ps and
+152 and 144 ps.
+
+The edits (``flow/eco_edits.tcl``, ``FLOW_ECO_EDIT_*_dru_top`` in ``flow/flow.mk``): the
+three sinks of ``clkbuf_reach_2`` move to ``clkbuf_leaf_49``'s net and the reach buffer
+goes; ``wire11612`` and ``place8234`` become BUFx12f; ``input440`` becomes BUFx4f beside
+its port. Only the eight nets of these cells are routed again, every other net holding its
+wires; the swaps (``flow/eco_vt.tcl``) follow as before. Two trials, run by hand with the
+recipe's commands as scratch variants of the top at eight threads:
+
+::
+
+   trial                         first        second
+   global-route adjustments      M6 0, M7 0   as first, M2 0.9, M3 0.6
+   route of the 8 nets           0 markers    0 markers
+   net8233 on M2 / M6            96 / 0 um    see below
+   place8233/A                   176.8 ps     49.6 ps
+   wire11611/A                   135.4 ps     135.4 ps
+   input440/A                    15.9 ps      15.9 ps
+   the three registers at SS     690.0 ps     685.8 ps
+   swaps                         8 cells      8 cells
+   setup at SS, hold at FF       +14.96, +5.29 ps   +14.96, +5.33 ps
+   pins over 150 ps              10           9, the highest wire11594/A at 159.97 ps
+
+In the first trial the edits' global route put the rerouted ``net8233`` 96 um on M2, where
+the flow's route had it 78 um on M6: 5,540 ohm against 2,627. The second derates M2 and M3
+in the edits' global route only, which is the setting of record
+(``FLOW_ECO_EDIT_LAYERS_dru_top``).
