@@ -156,7 +156,10 @@ FLOW_ECO_ROW_UPSIZE_dru_slice = place10562 BUFx12_ASAP7_75t_L
 # wire11611/A to 135.4 ps and place8233/A to 138.7 ps (runs/route_dru_top_15.rst).
 FLOW_ECO_EDIT_REHANG_dru_top = clkbuf_reach_2 clkbuf_leaf_49_clk_tap_spine_west_net
 FLOW_ECO_EDIT_UPSIZE_dru_top = wire11612 BUFx12f_ASAP7_75t_L place8234 BUFx12f_ASAP7_75t_L
-FLOW_ECO_EDIT_TO_PORT_dru_top = input440 BUFx4f_ASAP7_75t_L scan_in[3]
+# input440 takes BUFx2 in RVT beside its port: as BUFx4f (LVT, RVT after the swaps) the
+# path from scan_in[3] into u_slice2 missed hold at FF by 1.24 ps in sign-off
+# (runs/route_dru_top_15.rst), where the swaps' estimate had read +6.25 ps.
+FLOW_ECO_EDIT_TO_PORT_dru_top = input440 BUFx2_ASAP7_75t_R scan_in[3]
 # The edits' global route derates M2 and M3 further (ECO_LAYER_ADJUSTMENTS, after the
 # level's own): at the top's figures alone the rerouted net8233 ran 96 um on M2 and
 # place8233/A read 176.8 ps; with M2 at 0.9 and M3 at 0.6 it read 49.6 ps
