@@ -340,9 +340,10 @@ B0's limit is on data transitions. The front end's B0 SDC files hold every pin t
 the slice's and the top's hold the clocks' data paths to it, since their frozen trees have
 pins over 120 ps (``eco/README.rst``).
 
-Of B0, only the front end's is of record on the current A0 layouts (``SIGNOFF PASS
-dru_frontend-b0``, ``runs/route_partitions_13.rst``). The slice's and the top's B0 have not
-been signed off on them.
+Of B0, the front end's and the slice's are of record on the current A0 layouts
+(``SIGNOFF PASS dru_frontend-b0``, ``runs/route_partitions_13.rst``; ``SIGNOFF PASS
+dru_slice-b0``, ``runs/route_partitions_15.rst``). The top's B0 has not been built on its
+current A0 layout, so a B0 hand-off of the top is not available.
 
 Scan
 ----
@@ -397,8 +398,13 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
      - layout and record
    * - ``dru_slice``
      - SIGNOFF PASS
-     - commit 030e468 (``runs/route_partitions_14.rst``): setup +11.4 ps at SS, hold
+     - commit 0e5c97b (``runs/route_partitions_15.rst``, the layout of
+       ``runs/route_partitions_14.rst`` with its guides kept): setup +11.4 ps at SS, hold
        +5.2 ps at FF, IR 0.48%
+   * - ``dru_slice-b0``
+     - SIGNOFF PASS
+     - commit 0e5c97b (``runs/route_partitions_15.rst``): setup +9.3 ps at SS, hold +3.1 ps
+       at FF with B0's 10 ps, 1.01% cells added
    * - ``dru_frontend``
      - SIGNOFF PASS
      - commit 97f9fa8, unchanged at commit 582e81f (``runs/route_partitions_12.rst``):
@@ -413,7 +419,7 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
        +28.2 ps at SS, hold +1.7 ps at FF, IR 1.52% at the parent's feed points; port skew
        66.9 ps on one register (``dru_top:clocks``), three data pins over 160 ps
        (``dru_top:electrical``)
-   * - B0 of the slice and the top
+   * - B0 of the top
      - not built
      - see above
 

@@ -60,8 +60,10 @@ The timer still holds a propagated tree's pins to that limit, even with a clock-
 limit beside it (``runs/route_partitions_8.rst``), so our own check
 ``scripts/b0_slew.tcl`` (``make b0-slew-LEVEL``) reads every pin itself: data pins
 against 120 ps and the tree's pins against A0's 160 ps, at SS, TT and FF in both modes.
-The sign-off's electrical check reads them as the timer does (pending row
-``dru_slice-b0:electrical``).
+The sign-off's electrical check reads them as the timer does. On the slice's B0 of commit
+0e5c97b every clock pin reads 117.3 ps or less, so that check passes there with no pending
+row (``runs/route_partitions_15.rst``); a tree with a pin between 120 and 160 ps would
+fail it again.
 
 The ECO
 -------

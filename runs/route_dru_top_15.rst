@@ -37,7 +37,7 @@ recipe's commands as scratch variants of the top at eight threads:
    trial                         first        second
    global-route adjustments      M6 0, M7 0   as first, M2 0.9, M3 0.6
    route of the 8 nets           0 markers    0 markers
-   net8233 on M2 / M6            96 / 0 um    see below
+   net8233 on M2 / M6            96 / 0 um    0 / 97 um
    place8233/A                   176.8 ps     49.6 ps
    wire11611/A                   135.4 ps     135.4 ps
    input440/A                    15.9 ps      15.9 ps
@@ -50,3 +50,28 @@ In the first trial the edits' global route put the rerouted ``net8233`` 96 um on
 the flow's route had it 78 um on M6: 5,540 ohm against 2,627. The second derates M2 and M3
 in the edits' global route only, which is the setting of record
 (``FLOW_ECO_EDIT_LAYERS_dru_top``).
+
+Sign-off of the second trial
+----------------------------
+
+A whole ``signoff run`` (seven jobs, commit 5022e06) on a copy of the second trial's finish
+(``do-gds`` run on it, the views folder given with ``-D views``): ``SIGNOFF FAIL dru_top``,
+27 passed. The clocks check passed (16 of 16), so the port skew is mended, and electrical
+passed. It failed slack on one path, ``scan_in[3]`` into ``u_slice2/scan_in[0]``, hold at FF
+-1.24 ps in both modes: with ``input440`` as a BUFx4f (RVT after the swaps) beside its port,
+the path is the port, 15.5 ps of that buffer and 6.7 ps of wire, where the swaps' estimate
+had read +6.25 ps. It failed levels as well, since the slice's GDS had been written again
+(``runs/route_partitions_15.rst``) and no slice run had yet judged it. The run's figures are
+in ``runs/signoff.csv`` as that run wrote them, and were then overwritten by the run below.
+
+So ``input440`` takes BUFx2 in RVT (``FLOW_ECO_EDIT_TO_PORT_dru_top``, commit 0e5c97b), and
+the ECO stage ran through make (``make eco-dru_top``, eight threads): its route ended
+clean after four passes, the swaps took 6 cells (2 for transitions, 4 for hold), and on the
+flow's extraction the path reads +12.33 ps at FF, setup +14.96 ps at SS, hold +5.33 ps at
+FF, no data pin over 160 ps (the highest ``wire11594/A`` at 159.97 ps), the three
+registers at 685.8 ps at SS, and ``u_slice2/scan_in[0]`` at 87.9 ps.
+
+Our own checks on this top: scan shift through all six chains, SLVT 7.3%, floorplan and
+chains (2,383 scan flops, none missed) pass. Flat timing across the hierarchy on the three
+A0 layouts (``make flat-timing``) passes: func setup +6.4 ps at SS, hold +20.8, +14.2 and
++5.2 ps at SS, TT and FF; shift hold +5.3 ps at FF.

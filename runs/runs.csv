@@ -106,3 +106,6 @@ grt_dru_top_13,dru_top,global routing on the slice of 582e81f with the leaf-reac
 route_dru_top_13,dru_top,route + swaps at an 8 ps hold margin (2 cells); SIGNOFF OPEN dru_top (levels: slice open),26.17,0.0,3.40,0,0,n/a,16194,582e81f
 route_partitions_14,dru_slice,row split ECO + swaps (23 cells); SIGNOFF PASS dru_slice,11.38,0.0,5.22,0,0,6570.1,40139,030e468
 route_dru_top_14,dru_top,rebuilt on the slice of e8fb6bb; SIGNOFF FAIL dru_top (clocks; electrical open),28.23,0.0,1.74,0,0,n/a,16227,030e468
+route_partitions_15,dru_slice,ECO stage again with the held nets' guides kept (DEF SPEF and netlist as route_partitions_14); SIGNOFF PASS dru_slice,11.38,0.0,5.22,0,0,6570.1,40139,0e5c97b
+b0_dru_slice_15,dru_slice,B0 on route_partitions_15 (406 added; 2 splits in the second round); SIGNOFF PASS dru_slice-b0,9.26,0.0,3.11,0,0,6624.9,40545,0e5c97b
+route_dru_top_15t,dru_top,named edits (input440 as BUFx4f) + swaps by hand; SIGNOFF FAIL dru_top (slack: hold -1.24 ps on scan_in[3]; levels),29.23,n/a,-1.24,0,0,n/a,n/a,5022e06

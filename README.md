@@ -43,14 +43,14 @@ typical-only model and are estimates.
 | clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 19.3 ps, 30.9 ps; slice 10.9 ps, 31.4 ps; top 66.9 ps (`u_query_in.done`, 1 of 1,376 port registers), 40.1 ps | top missed (`dru_top:clocks`) |
 | SRAM clock lead over the bank registers | at least 55 ps at FF | 72.1 ps at FF, 150.6 ps at SS (`make sram-lead`) | met |
 | DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR front end 0.24%, slice 0.48%, top 1.52% fed at the parent's M8 crossings | met at every level |
-| flat timing across the hierarchy | no violation | A0: func setup +6.4 ps at SS, hold +12.1 / +8.6 / +2.8 ps at SS / TT / FF, shift hold +2.8 ps at FF, PASS (`make flat-timing`); B0: not run, no B0 database of the slice and the top (`flat_timing_b0`) | A0 met; B0 open |
+| flat timing across the hierarchy | no violation | A0: func setup +6.4 ps at SS, hold +20.8 / +14.2 / +5.2 ps at SS / TT / FF, shift hold +5.3 ps at FF, PASS (`make flat-timing`, layouts of commit 0e5c97b); B0: not run, no B0 database of the top (`flat_timing_b0`) | A0 met; B0 open |
 | scan shift through every chain | every chain at every level | PASS at every level (`scripts/scan_shift.py`) | met |
 | coverage | 90% of lines and branches | 100% at every level | met |
 | mutants | `signoff` mutant check | passes at every level, every module mutated but the latch clock gate; one survivor in `dru_slice_schedule` changes no output, and front-end survivor 104 is open without a catching test (`runs/mutants_2.rst`) | met |
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,557, front end 31,105, top 11,163 | over plan |
 | SLVT share | at most 32% per level | front end 9.7%, slice 5.6%, top 7.3% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0`, 1.56% added, hold buffers 0.01%, largest move 0.918 um, setup +2.9 ps, hold +3.9 ps; slice and top not built on the A0 layouts of record (`b0_dru_slice`, `b0_dru_top`) | front end met; slice and top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0`, 1.56% added, hold buffers 0.01%, largest move 0.918 um, setup +2.9 ps, hold +3.9 ps; slice: `SIGNOFF PASS dru_slice-b0`, 1.01% added, hold buffers 0.03%, largest move 0.918 um, setup +9.3 ps, hold +3.1 ps (`runs/route_partitions_15.rst`); top not built on the A0 layout of record (`b0_dru_top`) | front end and slice met; top open |
 
 ## Status
 
