@@ -45,3 +45,12 @@ instances; 31 hold buffers, 0.03% of cell area; largest move 0.918 um; SLVT 5.7%
 most 117.3 ps, ``clkbuf_leaf_14_clk/A``). With every clock pin under 120 ps, the pending row
 ``dru_slice-b0:electrical`` (the tool holding the frozen tree's pins to the data limit) has
 nothing under it and goes.
+
+Sign-off
+--------
+
+Whole runs at commit 0e5c97b: ``make signoff-dru_slice`` (six jobs), ``SIGNOFF PASS
+dru_slice``, 28 passed, with the figures of ``runs/route_partitions_14.rst`` (setup +11.4 ps
+at SS, hold +5.2 ps at FF); ``make signoff-b0-dru_slice`` (five jobs), ``SIGNOFF PASS
+dru_slice-b0``, 29 passed, with setup +9.3 ps at SS, hold +3.1 ps at FF and 1.01% of cells
+added. The electrical check passed on the B0 with no pending row.
