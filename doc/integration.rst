@@ -289,7 +289,9 @@ its M8 straps cross the block's M7 straps, every 20 um in both directions (desig
 R11), and the top's sign-off takes exactly those points as its sources
 (``signoff/dru_top.sources.toml``, written by ``scripts/power_sources.py`` from the routed
 top and checked against it before each run). A partition's sign-off feeds it over its own
-top straps. The figures of the layouts of record:
+top straps. The figures below are those of whole runs with the partitions' power counted;
+the top's is that of the layout of ``runs/route_dru_top_14.rst``, since the run of the
+current top (``runs/route_dru_top_15.rst``) counted no partition power (``dru_top:levels``):
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +307,7 @@ top straps. The figures of the layouts of record:
    * - ``dru_slice``
      - 0.48%
      - 1%
-     - ``runs/route_partitions_14.rst``
+     - ``runs/route_partitions_15.rst``
    * - ``dru_top``
      - 1.52%
      - 2%
@@ -415,14 +417,14 @@ Each verdict below comes from a whole ``signoff run`` of the level, recorded in
        at FF with B0's 10 ps, 1.56% cells added
    * - ``dru_top``
      - SIGNOFF FAIL
-     - commit 030e468 on the two partitions above (``runs/route_dru_top_14.rst``): setup
-       +28.2 ps at SS, hold +1.7 ps at FF, IR 1.52% at the parent's feed points; port skew
-       66.9 ps on one register (``dru_top:clocks``), three data pins over 160 ps
-       (``dru_top:electrical``)
+     - commit 0e5c97b on the two partitions above (``runs/route_dru_top_15.rst``): setup
+       +29.2 ps at SS, hold +1.25 ps at FF, port skew 41.1 ps, no pin over 160 ps; failed
+       levels alone, since the run started while the slice's own run was going, so it
+       counted no partition power (``dru_top:levels``)
    * - B0 of the top
      - not built
      - see above
 
 Our own flat timing (``make flat-timing``, budgets counted from the top's own reference
 pins) on these layouts: it meets setup and hold in both modes at SS, TT and FF, with func setup +6.4 ps at SS and
-hold +2.8 ps at FF.
+hold +5.2 ps at FF.

@@ -75,3 +75,28 @@ Our own checks on this top: scan shift through all six chains, SLVT 7.3%, floorp
 chains (2,383 scan flops, none missed) pass. Flat timing across the hierarchy on the three
 A0 layouts (``make flat-timing``) passes: func setup +6.4 ps at SS, hold +20.8, +14.2 and
 +5.2 ps at SS, TT and FF; shift hold +5.3 ps at FF.
+
+Sign-off
+--------
+
+The whole ``signoff run`` of this top (``make signoff-dru_top``, six jobs, commit 0e5c97b)::
+
+   FAIL  levels       1 of 2 items passed
+         fail dru_slice: no run of its own has judged this GDS
+   SIGNOFF FAIL dru_top (not signed off): 28 passed; failed: levels
+
+Every other check passed: slack (setup +29.2 ps at SS on ``fill_tvalid`` into
+``u_query_in.fill_count[7]``, hold +1.25 ps at FF on ``fill_tdata[225]``), clocks (port
+skew 41.1 ps at SS against 45.45 ps, on ``u_query_in.u_skid.spare_data[46]`` at 629.1 ps
+against a mean of 670.2 ps; clock-pin slew 40.1 ps at TT), electrical (no pin over 160 ps,
+the highest ``wire11594/A`` at 160.0 ps at SS), drc, lvs, ir, equiv, mutants and the bench.
+
+The levels failure is one of order: this run started while the slice's own whole run
+(``runs/route_partitions_15.rst``), on the slice GDS that the ECO stage had written again,
+was still going. After both had ended, ``signoff run --only levels`` (its own ``--out``,
+no sign-off) passed, 2 of 2. Because levels found no judging run of the slice, this run
+counted no power of the partitions: its power is 15.05 mW, the top's own cells, against
+442.2 mW in ``runs/route_dru_top_14.rst``, and its IR drop (0.73% on VDD, 0.85% on VSS)
+leaves the partitions' currents out. Its power and IR figures are therefore not those of
+the block. A whole run of this top after the slice's run is still due (pending row
+``dru_top:levels``).

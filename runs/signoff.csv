@@ -54,43 +54,43 @@ dru_slice,setup_slack_ns,0.011379
 dru_slice,synth_cells,34557
 dru_slice,timed_endpoints,30380
 dru_slice,wire_length_um,292664
-dru_slice-b0,b0_cells_added_pct,1.34015
+dru_slice-b0,b0_cells_added_pct,1.01149
 dru_slice-b0,bench_head_latency_max,156
 dru_slice-b0,bench_lanes,2
 dru_slice-b0,bench_peak_cycles_per_query,256
 dru_slice-b0,bench_sustained_cycles_per_query,256
 dru_slice-b0,bench_window_load_cycles,2299
-dru_slice-b0,cell_area_um2,6690.75
+dru_slice-b0,cell_area_um2,6624.89
 dru_slice-b0,core_area_um2,18336.6
 dru_slice-b0,die_area_um2,18998.1
 dru_slice-b0,excepted_endpoints,694
 dru_slice-b0,exceptions,12
-dru_slice-b0,hold_slack_ns,0.00397
+dru_slice-b0,hold_slack_ns,0.003113
 dru_slice-b0,max_delays_ns,10.909
 dru_slice-b0,period_ns,0.909
-dru_slice-b0,power_mw,106.007
-dru_slice-b0,setup_slack_ns,0.00096
-dru_slice-b0,synth_cells,34680
-dru_slice-b0,timed_endpoints,30424
-dru_slice-b0,wire_length_um,315542
+dru_slice-b0,power_mw,106.884
+dru_slice-b0,setup_slack_ns,0.009261
+dru_slice-b0,synth_cells,34557
+dru_slice-b0,timed_endpoints,30380
+dru_slice-b0,wire_length_um,292945
 dru_top,bench_head_latency_max,156
 dru_top,bench_lanes,2
 dru_top,bench_peak_cycles_per_query,256
 dru_top,bench_sustained_cycles_per_query,256
 dru_top,bench_window_load_cycles,2299
-dru_top,cell_area_um2,2234.01
+dru_top,cell_area_um2,2234.2
 dru_top,core_area_um2,97836.3
 dru_top,die_area_um2,99311.9
 dru_top,excepted_endpoints,624
 dru_top,exceptions,18
 dru_top,head_latency_cycles_x_lanes,312
-dru_top,hold_slack_ns,0.001742
+dru_top,hold_slack_ns,0.001251
 dru_top,max_delays_ns,10.909
 dru_top,peak_query_cycles_x_lanes,512
 dru_top,period_ns,0.909
-dru_top,power_mw,442.165
-dru_top,setup_slack_ns,0.02823
+dru_top,power_mw,15.0459
+dru_top,setup_slack_ns,0.029227
 dru_top,sustained_query_cycles_x_lanes,512
 dru_top,synth_cells,11163
 dru_top,timed_endpoints,13364
-dru_top,wire_length_um,263978
+dru_top,wire_length_um,263889

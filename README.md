@@ -20,13 +20,14 @@ overtakes a beat 0 waiting in the skids, a ring reset that repeats a core load a
 clear), and commit 1789d99 for the top's query stage. Commit 582e81f then bounds the
 slice's wires at global routing and gives the top's far clock sinks a leaf buffer of
 their own, and commit e8fb6bb splits the slice's SRAM clock row between two drivers in a
-routed ECO step (`flow/eco_row.tcl`), so the slice and the top were built again. The three
-layouts below are those that `make` builds at commit 030e468, the slice and the top at
-eight threads and the front end at four (`runs/route_partitions_12.rst` for the front
-end, `runs/route_partitions_14.rst`, `runs/route_dru_top_14.rst`), each signed off with a
-whole `signoff run` (`make signoff-LEVEL`, recorded in `runs/signoff.csv`). B0 is of
-record for the front end only; the slice's and the top's B0 results of earlier sessions
-rest on A0 layouts that are no longer of record. Flat timing, scan shift, the SRAM lead,
+routed ECO step (`flow/eco_row.tcl`), so the slice and the top were built again. Commit
+0e5c97b puts named edits ahead of the top's swaps (`flow/eco_edits.tcl`: one clock
+buffer's sinks moved to a nearer leaf, two drivers sized up, one input buffer moved to its
+port). The three layouts below are those that `make` builds at commit 0e5c97b, the slice
+and the top at eight threads and the front end at four (`runs/route_partitions_12.rst` for
+the front end, `runs/route_partitions_15.rst`, `runs/route_dru_top_15.rst`), each signed
+off with a whole `signoff run` (`make signoff-LEVEL`, recorded in `runs/signoff.csv`). B0 is
+of record for the front end and the slice; the top's B0 is not built on its current A0. Flat timing, scan shift, the SRAM lead,
 the SLVT share and the B0 size figures come from our own scripts, and the bench figures
 from the sign-off runs' bench check. SRAM timing and power rest on the macro's
 typical-only model and are estimates.
@@ -37,12 +38,12 @@ typical-only model and are estimates.
 | peak cycles per query | 512 / lanes = 256 | 256 | met (bench `peak`) |
 | sustained cycles per query | at most 576 / lanes = 288 | 256 | met (bench `sustained`) |
 | head latency | at most 384 / lanes = 192 cycles | 156 | met (bench `peak`) |
-| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +5.5 ps; slice +11.4 ps; top +28.2 ps | met at every level |
-| hold at FF, 5 ps | no violation | front end +7.8 ps; slice +5.2 ps; top +1.7 ps | met at every level |
-| transition | at most 160 ps | front end and slice none over; top 3 pins over on the flow's extraction, up to 169.1 ps (`input440/A`) | top missed (`dru_top:electrical`) |
-| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 19.3 ps, 30.9 ps; slice 10.9 ps, 31.4 ps; top 66.9 ps (`u_query_in.done`, 1 of 1,376 port registers), 40.1 ps | top missed (`dru_top:clocks`) |
+| setup at SS, 0.909 ns, 5% OCV, 27 ps | no violation | front end +5.5 ps; slice +11.4 ps; top +29.2 ps | met at every level |
+| hold at FF, 5 ps | no violation | front end +7.8 ps; slice +5.2 ps; top +1.25 ps | met at every level |
+| transition | at most 160 ps | none over at any level; the top's highest `wire11594/A` at 160.0 ps at SS | met at every level |
+| clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 19.3 ps, 30.9 ps; slice 10.9 ps, 31.4 ps; top 41.1 ps, 40.1 ps | met at every level |
 | SRAM clock lead over the bank registers | at least 55 ps at FF | 72.1 ps at FF, 150.6 ps at SS (`make sram-lead`) | met |
-| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR front end 0.24%, slice 0.48%, top 1.52% fed at the parent's M8 crossings | met at every level |
+| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR front end 0.24%, slice 0.48%; top 1.52% fed at the parent's M8 crossings on the layout of `runs/route_dru_top_14.rst`, not yet measured with the partitions' power on the current one (`dru_top:levels`) | DRC and LVS met; IR met on the partitions, open on the top |
 | flat timing across the hierarchy | no violation | A0: func setup +6.4 ps at SS, hold +20.8 / +14.2 / +5.2 ps at SS / TT / FF, shift hold +5.3 ps at FF, PASS (`make flat-timing`, layouts of commit 0e5c97b); B0: not run, no B0 database of the top (`flat_timing_b0`) | A0 met; B0 open |
 | scan shift through every chain | every chain at every level | PASS at every level (`scripts/scan_shift.py`) | met |
 | coverage | 90% of lines and branches | 100% at every level | met |
@@ -54,23 +55,24 @@ typical-only model and are estimates.
 
 ## Status
 
-Signed off: `SIGNOFF PASS dru_frontend`, `SIGNOFF PASS dru_frontend-b0` and `SIGNOFF
-PASS dru_slice` (`runs/route_partitions_14.rst`): the slice's SRAM clock row now has a
-driver for each half, and its pins read at most 71.4 ps where the row's far ends read
-162.8 ps before. The top reads `SIGNOFF FAIL dru_top` (`runs/route_dru_top_14.rst`): rebuilt on the
-new slice views, it fails on the port skew of one port register (`u_query_in.done`, 66.9 ps
-against 45.5 ps) and keeps three data pins over 160 ps, up to 169.1 ps at an input
-buffer of a port, with setup +28.2 ps at SS and hold +1.7 ps at FF.
-Our own scan shift, SLVT, floorplan and chain checks pass at every level, the SRAM lead
-passes on the slice, and flat timing of A0 passes.
+Signed off: `SIGNOFF PASS dru_frontend`, `SIGNOFF PASS dru_frontend-b0`, `SIGNOFF PASS
+dru_slice` and `SIGNOFF PASS dru_slice-b0` (`runs/route_partitions_15.rst`: 1.01% cells
+added, setup +9.3 ps, hold +3.1 ps, every data pin at most 118.3 ps). The top reads `SIGNOFF
+FAIL dru_top` (`runs/route_dru_top_15.rst`) on levels alone: its whole run started while the
+slice's own run was still going, so levels found no run that had judged the slice's GDS,
+and the run counted no partition power in its power and IR figures. Every other check of
+that run passed, with setup +29.2 ps at SS, hold +1.25 ps at FF, port skew 41.1 ps and no
+pin over 160 ps, and `signoff run --only levels` passed once both runs had ended. The
+named edits ahead of the top's swaps mended the port skew (66.9 ps before) and the three
+transitions (up to 169.1 ps before). Our own scan shift, SLVT, floorplan and chain checks
+pass at every level, the SRAM lead passes on the slice, and flat timing of A0 passes.
 
 Not signed off:
 
-- A0 of the top: one port register's clock skew (`dru_top:clocks`) and three data pins over
-  the transition limit (`dru_top:electrical`); no repair has been tried on this top.
-- B0 of the slice and of the top, not built on the A0 layouts of record (`b0_dru_slice`,
-  `b0_dru_top`). The B0 scripts and configurations (`eco/`) run on any A0 database.
-- Flat timing of B0 (`make flat-timing-b0`), which needs every level's B0 database.
+- A0 of the top, until a whole run after the slice's own run (`dru_top:levels`).
+- B0 of the top, not built on the A0 layout of record (`b0_dru_top`). The B0 scripts and
+  configurations (`eco/`) run on any A0 database.
+- Flat timing of B0 (`make flat-timing-b0`), which needs the top's B0 database.
 - Release 1.0, which needs every level of both revisions signed off from one clean run.
 
 RTL freeze: the RTL was frozen at commit ad2476a. Changes since, each from a failing
@@ -88,7 +90,7 @@ testbench and reference model (twelve runs, 100% line and branch coverage at eve
 level), the mutant check at every level, the four-state Icarus check, constraints by
 mode, scan chains stitched by location at every level with our own chain check, the
 scan shift simulation (every chain at every level), every level built by `make` to GDS
-with a whole sign-off run at fixed thread counts, the A0 and B0 sign-off of the front end, the A0 sign-off of the slice, the
+with a whole sign-off run at fixed thread counts, the A0 and B0 sign-off of the front end and of the slice, the
 SRAM clock's lead, the hand-off scripts (`make handoff`) with the pin and
 budget files in `doc/handoff` and the integration notes (`doc/integration.rst`), and the
 B0 ECO's scripts and configurations (`eco/`).
