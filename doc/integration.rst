@@ -334,7 +334,8 @@ leave room for it.
 
 A B0 revision is handed off from its own results folder with
 ``make handoff HANDOFF_VARIANT=FOLDER HANDOFF_CONSTRAINTS=DIR``, where ``DIR`` holds the
-B0 SDC files, and its views go to ``build/handoff/FOLDER/LEVEL``.
+B0 SDC files, and its views go to ``build/handoff/FOLDER/LEVEL``. Its scan chain lists
+are the base flow's, since B0 keeps every flop and the order of every chain.
 ``make handoff-check HANDOFF_VARIANT=FOLDER`` compares its pins with ``doc/handoff``, which must pass, since B0
 keeps every pin.
 

@@ -326,8 +326,12 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call FLOW_LEVEL_RULES,$(level))))
 # write_timing_model would count into every arc. Each corner, the typical one that sign-off
 # wants among them, gets a session of its own, because with several loaded the fast view
 # takes the slow clock-to-output.
+# A view is written again when the block's finish or the content of its script or
+# constraints changes (abstract.sha), not when a checkout gives the script a new date.
 define FLOW_ABSTRACT_RULES
-$(FLOW_STAMPS)/$(1)/abstract.done: $(FLOW_STAMPS)/$(1)/eco.done $(FLOW_ROOT)/flow/abstract.tcl
+$(FLOW_STAMPS)/$(1)/abstract.sha: flow-digests
+	$$(call flow_digest,$(FLOW_ROOT)/flow/abstract.tcl $(FLOW_ROOT)/constraints/$(1).func.sdc,abstract)
+$(FLOW_STAMPS)/$(1)/abstract.done: $(FLOW_STAMPS)/$(1)/eco.done $(FLOW_STAMPS)/$(1)/abstract.sha
 	mkdir -p $(FLOW_BUILD)/abstract
 	grep -v '^set_driving_cell' $(FLOW_ROOT)/constraints/$(1).func.sdc > $(FLOW_BUILD)/abstract/$(1).sdc
 	ABSTRACT_SDC=$(FLOW_BUILD)/abstract/$(1).sdc $(call ORFS,$(1)) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/abstract.tcl
