@@ -98,5 +98,23 @@ no sign-off) passed, 2 of 2. Because levels found no judging run of the slice, t
 counted no power of the partitions: its power is 15.05 mW, the top's own cells, against
 442.2 mW in ``runs/route_dru_top_14.rst``, and its IR drop (0.73% on VDD, 0.85% on VSS)
 leaves the partitions' currents out. Its power and IR figures are therefore not those of
-the block. A whole run of this top after the slice's run is still due (pending row
-``dru_top:levels``).
+the block.
+
+The second whole run of the same top (``make signoff-dru_top``, seven jobs, commit c825f20
+with the pending row ``dru_top:levels`` taken out; no other sign-off run going, and no
+stage of any level rebuilt: make wrote the partitions' views again, with the same content,
+since the fresh checkout gave ``flow/abstract.tcl`` a new date)::
+
+   PASS  slack        36 of 36 items passed, 1540 s
+   PASS  power        4 of 4 items passed, 1756 s
+         note: each dru_slice counts with the 106.8 mW of its own run
+         note: each dru_frontend counts with the 7.023 mW of its own run
+   PASS  clocks       16 of 16 items passed, 1833 s
+   PASS  ir           2 of 2 items passed, 2010 s
+   PASS  drc          3 of 3 items passed, 3602 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS dru_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +29.2 ps at SS, hold +1.25 ps at FF, port skew 41.1 ps, clock-pin slew
+40.1 ps, power 442.1 mW with the partitions (434.1 mW of it in the SRAMs), IR drop 1.46% on
+VDD and 1.52% on VSS (10.6 mV), 16,250 placed cells, 167,728 cells over all levels.

@@ -88,7 +88,7 @@ dru_top,hold_slack_ns,0.001251
 dru_top,max_delays_ns,10.909
 dru_top,peak_query_cycles_x_lanes,512
 dru_top,period_ns,0.909
-dru_top,power_mw,15.0459
+dru_top,power_mw,442.142
 dru_top,setup_slack_ns,0.029227
 dru_top,sustained_query_cycles_x_lanes,512
 dru_top,synth_cells,11163

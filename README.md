@@ -43,7 +43,7 @@ typical-only model and are estimates.
 | transition | at most 160 ps | none over at any level; the top's highest `wire11594/A` at 160.0 ps at SS | met at every level |
 | clock skew at port registers, clock-pin slew | 5% of the period (45 ps); 60 ps at TT | front end 19.3 ps, 30.9 ps; slice 10.9 ps, 31.4 ps; top 41.1 ps, 40.1 ps | met at every level |
 | SRAM clock lead over the bank registers | at least 55 ps at FF | 72.1 ps at FF, 150.6 ps at SS (`make sram-lead`) | met |
-| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR front end 0.24%, slice 0.48%; top 1.52% fed at the parent's M8 crossings on the layout of `runs/route_dru_top_14.rst`, not yet measured with the partitions' power on the current one (`dru_top:levels`) | DRC and LVS met; IR met on the partitions, open on the top |
+| DRC, LVS, IR drop | clean, 3% per rail (top 2%) | drc and lvs pass at every level; IR front end 0.24%, slice 0.48%; top 1.52% with the partitions' power (442.1 mW), fed at the parent's M8 crossings (`runs/route_dru_top_15.rst`, second whole run, commit c825f20) | met at every level |
 | flat timing across the hierarchy | no violation | A0: func setup +6.4 ps at SS, hold +20.8 / +14.2 / +5.2 ps at SS / TT / FF, shift hold +5.3 ps at FF, PASS (`make flat-timing`, layouts of commit 0e5c97b); B0: not run, no B0 database of the top (`flat_timing_b0`) | A0 met; B0 open |
 | scan shift through every chain | every chain at every level | PASS at every level (`scripts/scan_shift.py`) | met |
 | coverage | 90% of lines and branches | 100% at every level | met |
@@ -56,20 +56,17 @@ typical-only model and are estimates.
 ## Status
 
 Signed off: `SIGNOFF PASS dru_frontend`, `SIGNOFF PASS dru_frontend-b0`, `SIGNOFF PASS
-dru_slice` and `SIGNOFF PASS dru_slice-b0` (`runs/route_partitions_15.rst`: 1.01% cells
-added, setup +9.3 ps, hold +3.1 ps, every data pin at most 118.3 ps). The top reads `SIGNOFF
-FAIL dru_top` (`runs/route_dru_top_15.rst`) on levels alone: its whole run started while the
-slice's own run was still going, so levels found no run that had judged the slice's GDS,
-and the run counted no partition power in its power and IR figures. Every other check of
-that run passed, with setup +29.2 ps at SS, hold +1.25 ps at FF, port skew 41.1 ps and no
-pin over 160 ps, and `signoff run --only levels` passed once both runs had ended. The
-named edits ahead of the top's swaps mended the port skew (66.9 ps before) and the three
-transitions (up to 169.1 ps before). Our own scan shift, SLVT, floorplan and chain checks
-pass at every level, the SRAM lead passes on the slice, and flat timing of A0 passes.
+dru_slice`, `SIGNOFF PASS dru_slice-b0` (`runs/route_partitions_15.rst`: 1.01% cells
+added, setup +9.3 ps, hold +3.1 ps, every data pin at most 118.3 ps) and `SIGNOFF PASS
+dru_top` (`runs/route_dru_top_15.rst`, second whole run, commit c825f20: setup +29.2 ps at
+SS, hold +1.25 ps at FF, port skew 41.1 ps, no pin over 160 ps, IR drop 1.52% with the
+partitions' power). The named edits ahead of the top's swaps mended the port skew (66.9 ps
+before) and the three transitions (up to 169.1 ps before). Our own scan shift, SLVT,
+floorplan and chain checks pass at every level, the SRAM lead passes on the slice, and flat
+timing of A0 passes.
 
 Not signed off:
 
-- A0 of the top, until a whole run after the slice's own run (`dru_top:levels`).
 - B0 of the top, not built on the A0 layout of record (`b0_dru_top`). The B0 scripts and
   configurations (`eco/`) run on any A0 database.
 - Flat timing of B0 (`make flat-timing-b0`), which needs the top's B0 database.
