@@ -176,7 +176,10 @@ five split nets, split for pins within 3% of the limit, left shorts at their new
 on the top's trial with the slice's A0 views, a second round that sized 9 drivers up read
 416 markers after the first pass of its route (``runs/route_dru_top_10.rst``). A split buffer keeps a free
 site on either side, since one that abutted a ``BUFx6f``'s output kept an M2 short at its
-own output pin through every marker round (``runs/route_partitions_11.rst``).
+own output pin through every marker round (``runs/route_partitions_11.rst``), and so does
+each buffer of ``repair_design`` in this round (``set_placement_padding`` for its
+legalization), since two that abutted other drivers on the top kept M2 shorts at their
+output pins in the same way (``runs/route_dru_top_16.rst``).
 
 The changed nets alone are then routed again (global routing of those nets, every other
 net held without guides, the clock nets' non-default rule lifted for the route as in

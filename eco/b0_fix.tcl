@@ -395,10 +395,18 @@ if { [llength $design_resized] && ![::fix_legalize $design_resized 12 1] } {
     error "b0 fix: the cells that repair_design resized could not be put back"
   }
 }
+# Its buffers keep a free site on either side, as the split buffers below do: on the top
+# of commit 0e5c97b two of them (BUFx16f and BUFx4f) abutted the drivers of other nets and
+# kept an M2 short at their own output pins through 20 passes and the marker rounds at
+# 0 and 1 um (runs/route_dru_top_16.rst).
 set site [dpl::get_row_site]
-if { [llength $design_buffers] && ![::fix_legalize $design_buffers \
-       [expr {[ord::microns_to_dbu 2000] / [$site getWidth]}] [expr {[ord::microns_to_dbu 400] / [$site getHeight]}]] } {
-  error "b0 fix: the buffers of repair_design could not be legalized"
+if { [llength $design_buffers] } {
+  set_placement_padding -instances [lmap inst $design_buffers {$inst getName}] -left 1 -right 1
+  if { ![::fix_legalize $design_buffers \
+         [expr {[ord::microns_to_dbu 2000] / [$site getWidth]}] [expr {[ord::microns_to_dbu 400] / [$site getHeight]}]] } {
+    error "b0 fix: the buffers of repair_design could not be legalized"
+  }
+  set_placement_padding -instances [lmap inst $design_buffers {$inst getName}] -left 0 -right 0
 }
 foreach inst $design_buffers {
   dict set added_steps [$inst getName] design_fix
