@@ -345,8 +345,9 @@ pins over 120 ps (``eco/README.rst``).
 
 Of B0, the front end's and the slice's are of record on the current A0 layouts
 (``SIGNOFF PASS dru_frontend-b0``, ``runs/route_partitions_13.rst``; ``SIGNOFF PASS
-dru_slice-b0``, ``runs/route_partitions_15.rst``). The top's B0 has not been built on its
-current A0 layout, so a B0 hand-off of the top is not available.
+dru_slice-b0``, ``runs/route_partitions_16.rst``), and their B0 hand-offs build. The top's
+B0 ECO stopped on one routing marker at the edge of ``u_slice1``
+(``runs/route_dru_top_16.rst``), so a B0 hand-off of the top is not available.
 
 Scan
 ----

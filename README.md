@@ -51,12 +51,12 @@ typical-only model and are estimates.
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,557, front end 31,105, top 11,163 | over plan |
 | SLVT share | at most 32% per level | front end 9.7%, slice 5.6%, top 7.3% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0`, 1.56% added, hold buffers 0.01%, largest move 0.918 um, setup +2.9 ps, hold +3.9 ps; slice: `SIGNOFF PASS dru_slice-b0`, 1.01% added, hold buffers 0.03%, largest move 0.918 um, setup +9.3 ps, hold +3.1 ps (`runs/route_partitions_15.rst`); top not built on the A0 layout of record (`b0_dru_top`) | front end and slice met; top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0`, 1.56% added, hold buffers 0.01%, largest move 0.918 um, setup +2.9 ps, hold +3.9 ps; slice: `SIGNOFF PASS dru_slice-b0`, 1.01% added, hold buffers 0.03%, largest move 0.918 um, setup +9.3 ps, hold +3.1 ps (`runs/route_partitions_16.rst`, commit 196a5e5 with the second round's buffer padding); top: its first round's route kept one M2 spacing marker at `u_slice1`'s edge, so it has no B0 database (`runs/route_dru_top_16.rst`, `b0_dru_top`) | front end and slice met; top open |
 
 ## Status
 
 Signed off: `SIGNOFF PASS dru_frontend`, `SIGNOFF PASS dru_frontend-b0`, `SIGNOFF PASS
-dru_slice`, `SIGNOFF PASS dru_slice-b0` (`runs/route_partitions_15.rst`: 1.01% cells
+dru_slice`, `SIGNOFF PASS dru_slice-b0` (`runs/route_partitions_16.rst`: 1.01% cells
 added, setup +9.3 ps, hold +3.1 ps, every data pin at most 118.3 ps) and `SIGNOFF PASS
 dru_top` (`runs/route_dru_top_15.rst`, second whole run, commit c825f20: setup +29.2 ps at
 SS, hold +1.25 ps at FF, port skew 41.1 ps, no pin over 160 ps, IR drop 1.52% with the
@@ -67,8 +67,10 @@ timing of A0 passes.
 
 Not signed off:
 
-- B0 of the top, not built on the A0 layout of record (`b0_dru_top`). The B0 scripts and
-  configurations (`eco/`) run on any A0 database.
+- B0 of the top (`b0_dru_top`): on the A0 layout of record the first round's route kept
+  one M2 spacing marker between `slice_coef_data[89]` and the left edge of `u_slice1`
+  through its marker and window rounds, and the ECO stopped (`runs/route_dru_top_16.rst`).
+  Its B0 hand-off is therefore not built; those of the front end and the slice are.
 - Flat timing of B0 (`make flat-timing-b0`), which needs the top's B0 database.
 - Release 1.0, which needs every level of both revisions signed off from one clean run.
 
