@@ -56,8 +56,8 @@ Second try
 ----------
 
 With the slice's second round run again (``runs/route_partitions_16.rst``) and its views
-written again, make ran the top's first round again (commit 196a5e5 plus the padding
-change, eight threads). Its repairs gave the same figures (489 drivers up, 373 cells added,
+written again, make ran the top's first round again (the padding of commit 70af072,
+eight threads). Its repairs gave the same figures (489 drivers up, 373 cells added,
 499 resized), but its whole route (16,081 nets) ended with one marker after 24 passes::
 
    Metal Spacing  u_slice1 / slice_coef_data[89]  (63.491, 89.712) - (63.504, 89.730) on M2

@@ -4,7 +4,7 @@ Slice B0: the second round's buffer kept off its neighbours
 The second B0 round (``eco/b0_fix.tcl``) now legalizes the buffers of ``repair_design``
 with a free site on either side (``runs/route_dru_top_16.rst`` gives the top's shorts
 that led to it). That script is an input of the slice's second round too, so
-``make b0-eco-dru_top`` (eight threads, commit 196a5e5 with the change) ran the slice's
+``make b0-eco-dru_top`` (eight threads, with the change of commit 70af072) ran the slice's
 second round again on its first round of record (``6_0_round1`` of
 ``runs/route_partitions_15.rst``) and wrote the slice's B0 views again::
 

@@ -111,6 +111,6 @@ b0_dru_slice_15,dru_slice,B0 on route_partitions_15 (406 added; 2 splits in the 
 route_dru_top_15t,dru_top,named edits (input440 as BUFx4f) + swaps by hand; SIGNOFF FAIL dru_top (slack: hold -1.24 ps on scan_in[3]; levels),29.23,n/a,-1.24,0,0,n/a,n/a,5022e06
 route_dru_top_15,dru_top,named edits (input440 as BUFx2 RVT) + swaps (6 cells); SIGNOFF FAIL dru_top (levels only: run started during the slice's run),29.23,0.0,1.25,0,0,2234.2,n/a,0e5c97b
 route_dru_top_15r,dru_top,whole sign-off run again on route_dru_top_15's layout after the slice's run; SIGNOFF PASS dru_top (power 442.1 mW; IR 1.52%),29.23,0.0,1.25,0,0,2234.2,16250,c825f20
-b0_dru_slice_16,dru_slice,B0 second round again with repair_design's buffer padded (406 added); SIGNOFF PASS dru_slice-b0,9.26,0.0,3.11,0,0,6624.9,40545,196a5e5
+b0_dru_slice_16,dru_slice,B0 second round again with repair_design's buffer padded (406 added); SIGNOFF PASS dru_slice-b0,9.26,0.0,3.11,0,0,6624.9,40545,70af072
 b0_dru_top_16a,dru_top,B0 first round clean (373 added); second round kept 2 M2 shorts at repair_design's buffers; stopped,14.82,n/a,3.89,0,2,n/a,n/a,b96e72a
-b0_dru_top_16b,dru_top,B0 first round again on the slice's new B0 views; 1 M2 spacing marker at u_slice1's edge kept through marker and window rounds; stopped,n/a,n/a,n/a,0,1,n/a,n/a,196a5e5
+b0_dru_top_16b,dru_top,B0 first round again on the slice's new B0 views; 1 M2 spacing marker at u_slice1's edge kept through marker and window rounds; stopped,n/a,n/a,n/a,0,1,n/a,n/a,70af072

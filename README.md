@@ -51,7 +51,7 @@ typical-only model and are estimates.
 | cells (planned) | slice 26,000, front end 18,000, top 9,000 | synthesis: slice 34,557, front end 31,105, top 11,163 | over plan |
 | SLVT share | at most 32% per level | front end 9.7%, slice 5.6%, top 7.3% (`scripts/check_slvt.tcl`) | met |
 | top outline | 2.2:1, channels at most 12 um | 467.35 x 212.5 um (2.20:1), channels 7 to 11.96 um | met |
-| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0`, 1.56% added, hold buffers 0.01%, largest move 0.918 um, setup +2.9 ps, hold +3.9 ps; slice: `SIGNOFF PASS dru_slice-b0`, 1.01% added, hold buffers 0.03%, largest move 0.918 um, setup +9.3 ps, hold +3.1 ps (`runs/route_partitions_16.rst`, commit 196a5e5 with the second round's buffer padding); top: its first round's route kept one M2 spacing marker at `u_slice1`'s edge, so it has no B0 database (`runs/route_dru_top_16.rst`, `b0_dru_top`) | front end and slice met; top open |
+| B0 hold and transition ECO | additions under 3%, hold buffers under 10% / 8% of area, moves at most 1 um, setup met | front end: `SIGNOFF PASS dru_frontend-b0`, 1.56% added, hold buffers 0.01%, largest move 0.918 um, setup +2.9 ps, hold +3.9 ps; slice: `SIGNOFF PASS dru_slice-b0`, 1.01% added, hold buffers 0.03%, largest move 0.918 um, setup +9.3 ps, hold +3.1 ps (`runs/route_partitions_16.rst`, commit 70af072, the second round's buffer padding); top: its first round's route kept one M2 spacing marker at `u_slice1`'s edge, so it has no B0 database (`runs/route_dru_top_16.rst`, `b0_dru_top`) | front end and slice met; top open |
 
 ## Status
 
